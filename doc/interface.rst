@@ -1,0 +1,358 @@
+Cleobury-LDIM interface
+=======================
+
+This document specifies what is seen at the ports of ``ldim`` and in its
+registers. The function behind them is specified in ``plan.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``pix_clk``
+     - in
+     - 1
+     - 
+     - west
+     - pixel clock, 75 MHz
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - pixel-domain reset, active low
+   * - ``vin_de``
+     - in
+     - 1
+     - ``pix_clk``
+     - west
+     - input data enable
+   * - ``vin_hsync``, ``vin_vsync``
+     - in
+     - 1 each
+     - ``pix_clk``
+     - west
+     - input syncs, active high
+   * - ``vin_data``
+     - in
+     - 60
+     - ``pix_clk``
+     - west
+     - two pixels, even pixel in bits 29:0
+   * - ``vout_de``
+     - out
+     - 1
+     - ``pix_clk``
+     - east
+     - ``vin_de`` delayed by 12 clocks
+   * - ``vout_hsync``, ``vout_vsync``
+     - out
+     - 1 each
+     - ``pix_clk``
+     - east
+     - syncs delayed by 12 clocks
+   * - ``vout_data``
+     - out
+     - 60
+     - ``pix_clk``
+     - east
+     - compensated pixels, 0 while ``vout_de`` is low
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 
+     - notch
+     - register port clock, 25 MHz
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - notch
+     - register-domain reset, active low
+   * - ``cfg_req``, ``cfg_we``
+     - in
+     - 1 each
+     - ``cfg_clk``
+     - notch
+     - transfer request, write
+   * - ``cfg_addr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - notch
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - notch
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - notch
+     - transfer done, high for one cycle
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - notch
+     - read data, valid with ``cfg_ack``, 0 otherwise
+   * - ``cfg_irq``
+     - out
+     - 1
+     - ``cfg_clk``
+     - notch
+     - interrupt, active high
+   * - ``led_clk``
+     - in
+     - 1
+     - 
+     - north
+     - driver link clock, 30 MHz
+   * - ``led_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - driver-link reset, active low
+   * - ``led_valid``
+     - out
+     - 1
+     - ``led_clk``
+     - north
+     - a zone level is offered
+   * - ``led_ready``
+     - in
+     - 1
+     - ``led_clk``
+     - north
+     - the driver takes it
+   * - ``led_zone``
+     - out
+     - 10
+     - ``led_clk``
+     - north
+     - zone index, row x 32 + column
+   * - ``led_level``
+     - out
+     - 12
+     - ``led_clk``
+     - north
+     - zone level
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - south
+     - test clock, shift mode only
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static
+     - south
+     - 0 in the functional mode, 1 in shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``scan_clk``
+     - south
+     - chain inputs and outputs
+
+Video ports
+-----------
+
+The video ports have no backpressure. The input timing, the frame checks and
+the output are specified in ``plan.rst``. While ``pix_rst_n`` is asserted and
+until its release has been synchronized, ``vout_de``, the syncs and
+``vout_data`` are 0.
+
+Register port
+-------------
+
+The register port is word addressed. A transfer starts at a rising edge of
+``cfg_clk`` where ``cfg_req`` is high and the block did not drive ``cfg_ack``
+in the cycle before. The requester holds ``cfg_req``, ``cfg_we``, ``cfg_addr``
+and ``cfg_wdata`` until it sees ``cfg_ack``. The block drives ``cfg_ack`` high
+for exactly one cycle, which starts at the first edge after the start for a
+register and at the third edge after the start for a table word. ``cfg_rdata``
+carries the read data in that cycle and is 0 in every other cycle. A write has
+taken effect by the edge that raises ``cfg_ack``.
+
+Because the block ignores ``cfg_req`` in the cycle after ``cfg_ack``, a
+requester that sees ``cfg_ack`` one edge late never repeats a transfer, and
+back-to-back transfers take at least two cycles each.
+
+While ``cfg_rst_n`` is asserted and until its release has been synchronized,
+no transfer starts and ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` are 0. A
+request that is held across the release starts at the first edge after it.
+
+Register map
+------------
+
+Unused bits read as 0 and ignore writes. Addresses that are neither registers
+nor table windows read as 0, ignore writes, and are acknowledged as registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C44_4D01
+     - block identifier
+   * - 0x001
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - bit 0 ``enable``
+   * - 0x002
+     - STATUS
+     - RW1C
+     - 0x0000_0000
+     - bit 0 early, bit 1 late, bit 2 missing, bit 3 line length
+   * - 0x003
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - bits 3:0, one for each STATUS bit
+   * - 0x004
+     - BLEND
+     - RW
+     - 0x0000_0080
+     - bits 7:0 ``blend``
+   * - 0x005
+     - SPATIAL
+     - RW
+     - 0x0010_2040
+     - bits 7:0 ``center``, 15:8 ``edge``, 23:16 ``corner``
+   * - 0x006
+     - TEMPORAL
+     - RW
+     - 0x0000_0040
+     - bits 8:0 ``temporal``
+   * - 0x007
+     - LEVEL_MIN
+     - RW
+     - 0x0000_0000
+     - bits 11:0 ``level_min``
+   * - 0x008
+     - SPREAD
+     - RW
+     - 0x0000_000C
+     - bits 4:0 ``spread_shift``
+   * - 0x009
+     - GAIN_MAX
+     - RW
+     - 0x0000_4000
+     - bits 15:0 ``gain_max``, 4.12 fixed point
+   * - 0x00A
+     - CLIP
+     - RW
+     - 0x0040_0380
+     - bits 9:0 ``knee``, 23:16 ``slope``
+   * - 0x00B
+     - FRAMES
+     - RO
+     - 0x0000_0000
+     - bits 15:0 error-free frames measured, 31:16 skipped level sets
+   * - 0x00C
+     - STATE
+     - RO
+     - 0x0000_0000
+     - bit 0 ``enable`` taken, 1 levels valid, 2 grid valid, 3 newest bank,
+       4 streamer busy
+   * - 0x00D
+     - ROW_CYCLES
+     - RO
+     - 0x0000_0000
+     - bits 13:0 longest grid row in ``pix_clk`` cycles
+   * - 0x300 to 0x3FF
+     - CURVE
+     - RW
+     - undefined
+     - segment s at 0x300 + s: bits 15:0 ``base``, 31:16 ``slope``
+   * - 0x400 to 0x5FF
+     - COEF0
+     - RW
+     - undefined
+     - lanes 0 and 1: word a at 0x400 + a, lane 0 in bits 15:0
+   * - 0x600 to 0x7FF
+     - COEF1
+     - RW
+     - undefined
+     - lanes 2 and 3, likewise
+   * - 0x800 to 0x9FF
+     - COEF2
+     - RW
+     - undefined
+     - lanes 4 and 5, likewise
+
+CTRL, BLEND, SPATIAL, TEMPORAL, LEVEL_MIN, SPREAD, GAIN_MAX and CLIP form the
+configuration that the pixel domain takes at each vertical sync (``plan.rst``,
+"Configuration"). Reading them returns the value written, at once.
+
+FRAMES, STATE and ROW_CYCLES are copies of pixel-domain state, at most 2 us old.
+The FRAMES counters and ROW_CYCLES return to 0 on a pixel-domain reset. The
+counters wrap at 65,535.
+
+``cfg_irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
+
+Coefficient words 507 to 511 of each table are not used by the engine but can
+be written and read. Table contents are undefined after power-up and are kept
+through every reset.
+
+Driver link
+-----------
+
+The link transfers one zone level at each rising edge of ``led_clk`` where
+``led_valid`` and ``led_ready`` are both high. While ``led_valid`` is high and
+``led_ready`` is low, ``led_zone`` and ``led_level`` hold. A set is sent as
+zones 0 to 575 in order. The driver may hold ``led_ready`` low for any time.
+
+``led_valid`` is low while either ``led_rst_n`` or ``pix_rst_n`` is asserted and
+until both releases have been synchronized. A reset of either domain drops an
+offered word that was not taken.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A table write and an engine read of the same SRAM word in one cycle
+     - The engine reads the old or the new word, or an undefined value, for
+       that read only. Tables are written while ``enable`` is clear, when the
+       engine does not run. A write while it runs can disturb the grid of the
+       frame in which it is made.
+   * - A register write and the configuration capture at a vertical sync
+     - A write acknowledged at least 24 ``cfg_clk`` cycles before the leading
+       edge is taken there. One acknowledged after it is not. Otherwise the
+       order is free, and the write is taken at that edge or the next, with all
+       its fields together.
+   * - An error event and a write of 1 to clear its STATUS bit in one cycle
+     - The bit stays set.
+   * - A reset of one domain and a handshake in flight
+     - No event is created and no configuration field is changed by the reset
+       itself. An event in flight may be lost.
+   * - A new level set while the stream is stalled
+     - The stream completes the set it holds. The newest set is then sent from
+       zone 0, and every set that was superseded before it started is counted
+       in FRAMES as skipped.
+   * - A read and a write of one register in one transfer
+     - Not possible: a transfer is a read or a write.

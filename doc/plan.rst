@@ -1,0 +1,568 @@
+Cleobury-LDIM specification
+===========================
+
+Cleobury-LDIM is the local-dimming and pixel compensation block of a full-HD TV
+timing controller. It sits between the video receiver and the panel formatter.
+It measures each of the 32 x 18 LED zones of a 1920 x 1080 panel, computes a
+12-bit backlight level for every zone once a frame, sends the levels to the
+backlight driver, and scales every pixel by the reciprocal of the backlight
+luminance that those levels produce at that pixel.
+
+The block is one flat level named ``ldim`` in sky130 (sky130_fd_sc_hd and the
+kit's dual-port SRAM macros). Its main clock is ``pix_clk`` at 75 MHz. The
+ports, registers and link protocols are specified in ``interface.rst``. This
+document specifies the function bit-exactly, the timing of the frame, start-up
+and reset, and the floorplan and clocking. The reference model in ``tb/`` is
+written from this document.
+
+Data flow
+---------
+
+Video enters at two pixels per clock. The statistics unit accumulates the
+maximum and the sum of max(R, G, B) for every zone into the statistics SRAM.
+After the vertical sync that ends an error-free frame, the level unit blends
+each zone's maximum and mean, filters the result over the 3 x 3 neighbouring
+zones and against the previous frame, and writes 576 levels into one of two
+level SRAM banks. The level streamer sends each new set of levels to the
+backlight driver through an asynchronous FIFO.
+
+The light-spread engine convolves the levels with a point-spread function 13
+zones wide and 13 zones high. It produces a luminance grid of 192 x 108 samples
+at a 10-pixel pitch, one grid row at a time, passes each sample through a gamma
+curve, and writes it into a grid SRAM that holds three rows. The pixel path
+interpolates the grid at every pixel, takes the reciprocal of the luminance as
+the gain, scales each color, and soft-clips the result above a knee.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Video timing
+     - ``ldim_video_timing``
+     - pix
+     - positions, frame checks, matched delay of DE and syncs
+   * - Statistics
+     - ``ldim_statistics``
+     - pix
+     - per-zone maximum and sum, read-modify-write in the statistics SRAM
+   * - Sequencer
+     - ``ldim_sequencer``
+     - pix
+     - vertical-blanking sequence, grid-row schedule, level bank ownership
+   * - Level unit
+     - ``ldim_level_unit``
+     - pix (gated)
+     - blend, 3 x 3 spatial filter, temporal filter
+   * - Light-spread engine
+     - ``ldim_spread_engine``
+     - pix (gated)
+     - six MAC lanes, curve lookup, grid writes
+   * - Pixel path
+     - ``ldim_pixel_path``
+     - pix
+     - interpolation, reciprocal, color scaling, soft clip
+   * - Level streamer and link
+     - ``ldim_level_streamer``, ``ldim_async_fifo``, ``ldim_driver_link``
+     - pix, led
+     - level stream to the backlight driver
+   * - Register file
+     - ``ldim_register_file``, ``ldim_config_sync``, ``ldim_status_sync``
+     - cfg, pix
+     - registers, table windows, interrupt, crossings
+
+Video format and timing
+-----------------------
+
+A pixel word is ``{red[9:0], green[9:0], blue[9:0]}``. Each clock carries a pair
+of pixels in ``vin_data[59:0]``, the even pixel in bits 29:0 and the odd pixel in
+bits 59:30. The clock index within an active line is c (0 to 959), and the pixel
+columns are x = 2c and x = 2c + 1. The active line index within the frame is y
+(0 to 1079).
+
+``vin_de`` marks active clocks. An active line is a maximal run of clocks with
+``vin_de`` high. ``vin_vsync`` and ``vin_hsync`` are active high. The leading
+edge of vertical sync is a clock where ``vin_vsync`` is high and was low in the
+clock before. Horizontal sync is passed through and not otherwise used.
+
+.. list-table:: Frame timing
+   :header-rows: 1
+
+   * - Quantity
+     - Nominal
+     - Supported
+   * - Active clocks per line
+     - 960
+     - exactly 960
+   * - Active lines per frame
+     - 1080
+     - exactly 1080
+   * - Clocks per line
+     - 1100
+     - at least 1000 (``vin_de`` low for at least 40 clocks between lines)
+   * - Lines per frame
+     - 1125
+     - any, within the longest frame
+   * - Last active clock to vertical sync leading edge
+     - 4 lines
+     - at least 40 clocks
+   * - Vertical sync leading edge to first active clock
+     - 41 lines (45,100 clocks)
+     - at least 24,000 clocks
+   * - Longest frame (leading edge to leading edge)
+     - 1,237,500 clocks
+     - at most 1,500,000 clocks
+
+Blanking shorter than these minimums is not supported. The syncs and DE still
+follow at the fixed latency, but the output data of the following frame is
+undefined. The first frame after the next correct vertical blanking is correct
+again.
+
+The outputs ``vout_de``, ``vout_hsync``, ``vout_vsync`` and ``vout_data`` are the
+inputs delayed by exactly 12 clocks. The latency does not depend on data,
+registers, errors or the state of the levels. While ``vout_de`` is low,
+``vout_data`` is 0.
+
+Statistics
+----------
+
+For every active pixel, the statistics value is v = max(R, G, B), 10 bits. Zone
+(zr, zc) contains the pixels with y div 60 = zr and c div 30 = zc, that is 60
+columns by 60 lines. For each zone the unit accumulates:
+
+- ``max``, the largest v in the zone (10 bits),
+- ``sum``, the sum of v over the zone's 3,600 pixels (22 bits),
+- ``mean`` = min(1023, (sum x 4661) >> 24), computed when the zone is complete.
+
+Clocks with c >= 960 and lines with y >= 1080 are not counted. Measurement
+starts at the first active line after a vertical sync leading edge. Each zone
+row is accumulated line by line in 32 accumulator words of the statistics SRAM,
+and the finished {max, mean} pairs of each zone row are packed into the same
+SRAM (see "Memories"). A zone row's results are complete within 16 clocks after
+the end of its last line.
+
+Level unit
+----------
+
+The level unit runs once after the vertical sync leading edge that ends an
+error-free frame (see "Frame checks"), when the configuration taken at that
+edge has ``enable`` set. It reads the statistics of that frame and writes one
+complete set of 576 levels. All arithmetic below is on unsigned integers unless
+stated, and ``>>`` truncates.
+
+Blend. For each zone, with ``blend`` from the BLEND register::
+
+   b = (max x blend + mean x (256 - blend)) >> 6          (0 to 4092)
+
+Spatial filter. For zone (zr, zc), with the neighbour coordinates clamped into
+0..17 and 0..31 (the edge zone is repeated)::
+
+   acc = center x b(zr, zc)
+       + edge   x (b(zr-1, zc) + b(zr+1, zc) + b(zr, zc-1) + b(zr, zc+1))
+       + corner x (b(zr-1, zc-1) + b(zr-1, zc+1) + b(zr+1, zc-1) + b(zr+1, zc+1))
+   s = min(4095, acc >> 8)
+   s = max(s, level_min)
+
+Temporal filter. With t = min(temporal, 256) and p the zone's previous level::
+
+   level = s                                  on the first run
+   level = p + floor((s - p) x t / 256)       otherwise (signed, rounded down)
+
+A first run is a run that starts while the levels are invalid: after a
+pixel-domain reset, or after a vertical sync whose configuration had ``enable``
+clear. Every level lies between p and s, so it is 12 bits.
+
+The level unit takes 9 clocks a zone, one for each tap, and finishes within
+5,400 clocks of its start.
+
+Level banks and streaming
+-------------------------
+
+The levels are held in two SRAM banks, ``u_level_ram0`` and ``u_level_ram1``.
+Zone z = 32 x zr + zc is stored in word z div 2, bits 11:0 for even z and bits
+27:16 for odd z. The other bits are written as 0.
+
+The newest bank is the one that holds the most recent complete set. The
+light-spread engine reads the newest bank. The streamer holds the bank that it
+is sending until the last zone of the set has been pushed into the FIFO. The
+level unit chooses its target bank at its start:
+
+- If the streamer holds the older bank, the level unit updates the newest bank
+  in place. It reads each word's previous level just before it writes it. The
+  engine is idle during vertical blanking, so nothing else reads that bank.
+- Otherwise it writes the older bank and reads the previous levels from the
+  newest bank. When it finishes, the bank it wrote becomes the newest.
+
+A completed set is pending until the streamer starts it. When the streamer is
+idle and a set is pending, it starts at zone 0 of the newest bank and sends
+zones 0 to 575 in order, one ``{zone, level}`` word each, at the pace that the
+FIFO and the driver allow. It never starts a set in the middle. When a set
+completes while another is still pending, the older pending set is skipped and
+the skip counter (FRAMES register) is incremented. The driver therefore never
+receives a mixed set or sets out of order.
+
+When ``enable`` is clear in the configuration taken at a vertical sync, the
+levels are marked invalid, any pending set is dropped without counting it, and
+a set already being sent is completed.
+
+Light-spread engine
+-------------------
+
+The engine computes one grid row r (0 to 107) at a time, zone column by zone
+column. Six MAC lanes compute the six sample phases k = 0 to 5 of zone column
+zc together, giving grid samples g = 6 x zc + k.
+
+For each zone column zc = 0 to 31 in order, the engine walks 169 taps, dy from
+-6 to 6 (outer loop) and dx from -6 to 6 (inner loop), one tap a clock. For tap
+(dy, dx), with zr0 = r div 6::
+
+   zr' = zr0 + dy
+   zc' = zc + dx
+   level = the level of zone (zr', zc') if 0 <= zr' <= 17 and 0 <= zc' <= 31, else 0
+   d = r - 6 x zr'
+   v = d - 3          if d >= 3
+   v = 2 - d          if d <= 2                          (0 to 38)
+   address = 13 x v + dx + 6                             (0 to 506)
+
+Lane k multiplies the 12-bit level by the 16-bit coefficient in bits 15:0
+(even k) or 31:16 (odd k) of word ``address`` of coefficient table k div 2, and
+adds the product into its 36-bit accumulator. A tap outside the zone grid adds
+zero but still takes its clock, so a row takes 32 x 169 = 5,408 tap clocks.
+
+v is the vertical distance in grid rows between sample row r and the centre of
+zone row zr', less one half. The point-spread function is taken as symmetric in
+the vertical direction, so one table entry serves the rows above and below.
+Horizontal asymmetry is held in the six lanes' own columns of the table.
+
+After the 169th tap, each lane's result passes, one lane at a time, through::
+
+   x = min(65535, acc >> spread_shift)
+   seg = x[15:8], frac = x[7:0]
+   base = curve[seg][15:0], slope = curve[seg][31:16]
+   sample = min(65535, base + ((slope x frac) >> 8))
+
+and the sample is written into the grid SRAM. Grid row r lives in slot r mod 3.
+Sample g of that row is in word 96 x (r mod 3) + g div 2, bits 15:0 for even g
+and bits 31:16 for odd g.
+
+The engine's ``done`` follows the last grid write of the row. The time from
+``row_start`` to ``done`` is at most 5,460 clocks. The sequencer measures it and
+reports the longest since reset in the ROW_CYCLES register.
+
+Frame sequence and grid schedule
+--------------------------------
+
+The configuration is taken at every vertical sync leading edge (see
+"Configuration"). Starting in the next clock, the sequencer runs the vertical
+blanking sequence:
+
+#. If ``enable`` is clear, the levels and the grid are marked invalid and the
+   sequence ends.
+#. If the frame that ended is error-free, the level unit runs, the levels are
+   marked valid and the new set becomes pending.
+#. If the levels are valid, the engine computes grid rows 0, 1 and 2 from the
+   newest bank. The grid is then marked valid and the pixel path starts
+   fetching line 0. If the levels are invalid, the grid is marked invalid.
+
+The whole sequence ends within 22,000 clocks of the leading edge, inside the
+shortest supported vertical blanking.
+
+During the frame, grid row r for r = 3 to 107 starts at the first active clock
+of line 10r - 15 and must end before the last active clock of line 10r - 6.
+Row r overwrites row r - 3, whose last use is line 10r - 16. No row is computed
+for lines beyond 1079.
+
+Pixel path
+----------
+
+The pixel path uses the grid when the grid is valid, and applies unity gain
+otherwise. At unity gain every output pixel equals its input pixel exactly.
+
+Interpolation weights. For a coordinate u (a line y, or a pixel column x) and a
+last sample index n (107 for rows, 191 for columns)::
+
+   W = [13, 38, 64, 90, 115, 141, 166, 192, 218, 243]     (indexed by phase)
+   u < 5:            a = 0, b = 0, w = 0
+   u >= 10n + 5:     a = n, b = n, w = 0
+   otherwise:        a = (u - 5) div 10, b = a + 1, w = W[(u - 5) mod 10]
+
+W[p] is round(256 x (2p + 1) / 20), the distance of the pixel centre from
+sample a in units of 1/256 of the sample pitch.
+
+Luminance at pixel (x, y), with rows (ra, rb, wv) from y and columns (ga, gb,
+wh) from x, and G[r][g] the grid sample::
+
+   V(g) = (G[ra][g] x (256 - wv) + G[rb][g] x wv) >> 8
+   lum  = (V(ga) x (256 - wh) + V(gb) x wh) >> 8
+
+Lines beyond 1079 (a late frame) use row 107. Pixel columns beyond 1919 (a long
+line) use column 191.
+
+Reciprocal. The gain is 2^24 / lum in 4.12 fixed point, limited to
+``gain_max``, computed as follows. T[i] = floor(2^21 / (64 + i)) for i = 0 to
+64 (T[0] = 32768, T[64] = 16384)::
+
+   lum = 0:    gain = gain_max
+   otherwise:  n = position of the leading one of lum (0 to 15)
+               m = lum << (15 - n)                      (bit 15 set)
+               i = m[14:9], f = m[8:0]
+               r = T[i] - (((T[i] - T[i+1]) x f) >> 9)
+               q = r << (9 - n)    if n <= 9
+               q = r >> (n - 9)    if n > 9
+               gain = min(gain_max, q)
+
+A luminance of 4096 gives a gain of exactly 4096, which is 1.0.
+
+Color scaling and soft clip, for each color c of the pixel::
+
+   e = (c x gain) >> 12                                  (0 to 16367)
+   out = e                                               if e <= knee
+   out = min(1023, knee + (((e - knee) x slope) >> 8))   otherwise
+
+with ``knee`` and ``slope`` from the CLIP register.
+
+Before the pixel path uses a line, a shared unit computes V(g) for the line's
+192 sample columns, two columns at a time, ahead of use. It starts the next line
+at the end of the current one, and line 0 when the vertical blanking sequence
+ends.
+
+Frame checks
+------------
+
+The video timing unit checks the frame from the first vertical sync leading
+edge after a pixel-domain reset. Each error sets its sticky bit in STATUS
+(``interface.rst``).
+
+.. list-table:: Frame errors
+   :header-rows: 1
+
+   * - Error
+     - STATUS bit
+     - Raised
+   * - early
+     - 0
+     - at a leading edge that follows fewer than 1080 active lines
+   * - late
+     - 1
+     - at the first clock of the 1081st active line after a leading edge
+   * - missing
+     - 2
+     - when 1,500,000 clocks pass without a leading edge, and again every
+       1,500,000 clocks until one arrives
+   * - line length
+     - 3
+     - at the end of an active line that was not exactly 960 clocks long
+
+A frame is error-free when it runs from one leading edge to the next, both after
+the reset, and none of these errors was raised in between or at its closing
+edge. Only an error-free frame updates the levels.
+
+The output always follows the input at the fixed latency. During a frame with
+an error and in the frames after it, the pixels are compensated with the grid
+as it stands, as described above, until the grid becomes invalid. An early
+vertical sync starts the vertical blanking sequence at once. Because the
+frame was not error-free, the levels are not updated, and rows 0 to 2 are
+computed again from the newest bank. A late frame uses row 107 for the extra
+lines. When the vertical sync is missing, the line counter saturates at 2047
+and the grid rows stay as they were.
+
+Configuration
+-------------
+
+The pixel domain uses a configuration set that it takes at each vertical sync
+leading edge, so that the levels, the grid and the pixels of one frame all use
+one set. The registers stay in the ``cfg_clk`` domain. A four-phase request and
+acknowledge handshake copies the whole register set to the pixel domain over
+and over, whether or not it has changed, so a pixel-domain reset is followed by
+a fresh copy within a few cycles.
+
+A register write that is acknowledged at least 24 ``cfg_clk`` cycles before a
+vertical sync leading edge is in the set taken there. A write acknowledged after
+the leading edge is not. A write in between is taken at that edge or the next.
+The fields of one write always go together.
+
+Status crosses the other way through a second four-phase handshake. Error
+events are gathered in the pixel domain and ORed into the sticky bits in the
+``cfg_clk`` domain, so a clear acts at once whether or not frames arrive.
+Neither handshake creates an event or an update on a reset of either side.
+
+Start-up and reset
+------------------
+
+No SRAM has defined contents after power-up or reset. Each clock domain has its
+own active-low reset, asserted asynchronously and released through a
+synchronizer.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Recovery
+   * - ``pix_rst_n``
+     - Levels, grid and statistics invalid, configuration at reset values, FIFO
+       cleared, ``vout_*`` low during reset.
+     - Frame checks start at the first vertical sync V1. The frame from V1 to
+       V2 is measured. If it is error-free and ``enable`` is set, the level
+       unit runs at V2 (spatial filter only), the set is sent, and the frame
+       after V2 is the first compensated frame.
+   * - ``cfg_rst_n``
+     - Registers, sticky status and interrupt at reset values. Table contents
+       are kept. No transfer is acknowledged until the reset has been released.
+     - The reset-value configuration (``enable`` clear) reaches the pixel domain
+       and is taken at the next vertical sync. From the frame after it the
+       output is at unity gain and no levels are sent, until software sets
+       ``enable`` again.
+   * - ``led_rst_n``
+     - ``led_valid`` low, FIFO cleared, the streamer stopped.
+     - After release the streamer sends the newest complete set again from
+       zone 0.
+
+Until the first error-free frame with ``enable`` set has been measured, the
+pixel path applies unity gain at the same latency and the streamer sends
+nothing. ``enable`` is clear after reset, so the tables and weights can be
+loaded before any compensation starts.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - ``pix_clk``
+     - 13.333 ns
+     - video receiver
+     - main clock
+   * - ``cfg_clk``
+     - 40 ns
+     - MCU
+     - asynchronous
+   * - ``led_clk``
+     - 33.333 ns
+     - driver link
+     - asynchronous
+   * - ``scan_clk``
+     - 40 ns
+     - tester
+     - shift mode only
+
+In the functional mode ``func``, ``scan_mode`` and ``scan_en`` are 0. In the
+shift mode ``shift`` both are 1. A clock mux at the root of each functional
+tree then selects ``scan_clk``, every reset is held inactive, every clock gate
+is open and every SRAM chip select is inactive. The level unit and the
+light-spread engine run on gated copies of ``pix_clk``.
+
+The block contains eight scan chains, stitched by location after placement.
+They are ordered by clock tree, with a lockup latch wherever a chain passes from
+one tree to another. Every chain starts and ends on ``pix_clk`` flip-flops near
+the south edge. No chain ends on the first stage of a synchronizer.
+
+Memories
+--------
+
+.. list-table:: SRAMs
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - ``u_stats_ram``
+     - 2 KB, 32 x 512
+     - 32 accumulators, 18 packed zone rows
+     - pix
+     - pix
+   * - ``u_level_ram0``, ``u_level_ram1``
+     - 2 KB, 32 x 512
+     - 576 levels, two a word (288 words)
+     - pix
+     - pix
+   * - ``u_coef_ram0`` to ``u_coef_ram2``
+     - 2 KB, 32 x 512
+     - one lane pair's coefficients (507 words)
+     - cfg
+     - pix
+   * - ``u_curve_ram``
+     - 1 KB, 32 x 256
+     - 256 curve segments {slope, base}
+     - cfg
+     - pix
+   * - ``u_grid_ram``
+     - 2 KB, 32 x 512
+     - three grid rows, two samples a word (288 words)
+     - pix
+     - pix
+
+The statistics SRAM holds the accumulators {max[31:22], sum[21:0]} of the
+current zone row in words 0 to 31, and the {max, mean} results of zone row zr
+from word 32 + 20 x zr. A row's 32 results are packed densely, 20 bits each,
+with zone zc at bit 20 x zc of the row's 640 bits (max in the upper 10 bits),
+so two results fill exactly five bytes and are written with byte masks.
+
+Every SRAM sits in a wrapper (``ldim_sram_2k``, ``ldim_sram_1k``) whose read
+data is captured by a flip-flop at the macro with no logic in front of it,
+because the macros deliver read data after the falling edge. A read issued with
+its address at clock edge E is available to logic after edge E + 1.
+
+Floorplan
+---------
+
+The outline is an L, a rectangle whose north-east corner is a notch for the MCU
+subsystem. The macros stand in three rows. Every macro uses both ports, so every
+macro row has a logic channel above and below it.
+
+.. list-table:: Macro rows
+   :header-rows: 1
+
+   * - Row
+     - Macros (west to east)
+     - Orientation
+   * - top
+     - level 0, level 1
+     - mirrored about x (MX)
+   * - middle
+     - coef 0, coef 1, coef 2
+     - R0
+   * - bottom
+     - statistics, curve, grid
+     - R0
+
+Video enters on the west edge into the statistics unit and the pixel bus, which
+runs east along the channel between the bottom and middle rows to the pixel path
+at its east end, and leaves on the east edge. The register file stands at the
+inner corner of the L with its pins on the notch faces. The driver link pins are
+on the north edge above the level SRAMs, and the scan and test pins on the south
+edge. The MAC lanes sit between the level SRAMs' read ports above and the
+coefficient SRAMs' read ports below, so the level broadcast stays in that
+channel.
+
+Each macro stands at least 20 um inside the core edge, with its halo covering
+that strip, and adjacent macros stand at least 40 um apart, because the macros
+have pins on all four faces. The middle row then needs 20 + 3 x 683.1 + 2 x 40
++ 20 = 2,169 um. The starting utilization is 45% of the row area outside the
+macro halos, counting standard cells, scan flip-flops and taps. The outline and
+its derivation from the first synthesis are given in ``floorplan.rst``.
+
+Signals and supplies use met1 to met4, because met5 belongs to the chip. The
+grid is met1 rails and met4 straps. Static IR drop is at most 3% of 1.8 V on
+each rail, with 4 mW for each SRAM. The SRAM supply rings are reached with met4
+stubs and via3 arrays where the macro leaves met4 free above its met3 rings.
+
+Verification figures
+--------------------
+
+The testbench prints, from its sustained full-rate workload run:
+
+- ``FIGURE pixels_per_cycle``, output pixels per clock while DE is high (limit
+  at least 2),
+- ``FIGURE grid_row_cycles``, the longest grid row from start to last grid
+  write, read from the ROW_CYCLES register (limit at most 11,000),
+- ``FIGURE latency_cycles``, clocks from an input DE edge to the matching output
+  DE edge (limit at most 14).

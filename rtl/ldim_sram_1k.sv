@@ -1,0 +1,45 @@
+module ldim_sram_1k (
+  input  logic        scan_mode,
+
+  input  logic        clk0,
+  input  logic        en0,
+  input  logic        we0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] wdata0,
+  output logic [31:0] rdata0,
+
+  input  logic        clk1,
+  input  logic        en1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] rdata1
+);
+
+  logic [31:0] dout0;
+  logic [31:0] dout1;
+
+  // chip selects are held inactive while the chains shift
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+    .clk0(clk0),
+    .csb0(~en0 | scan_mode),
+    .web0(~we0),
+    .wmask0(wmask0),
+    .addr0(addr0),
+    .din0(wdata0),
+    .dout0(dout0),
+    .clk1(clk1),
+    .csb1(~en1 | scan_mode),
+    .addr1(addr1),
+    .dout1(dout1)
+  );
+
+  // read data arrives after the falling edge: capture it at the macro with nothing in front
+  always_ff @(posedge clk0) begin
+    rdata0 <= dout0;
+  end
+
+  always_ff @(posedge clk1) begin
+    rdata1 <= dout1;
+  end
+
+endmodule
