@@ -261,9 +261,10 @@ module ldim
   logic [8:0]  level_read_addr;
   logic [31:0] level_read_data;
 
+  // the gated clocks also run during reset, so the units reset without an edge on their reset
   ldim_clock_gate u_level_clock_gate (
     .clk(pix_clk_root),
-    .enable(level_start | level_busy),
+    .enable(level_start | level_busy | ~pix_reset_n),
     .test_enable(scan_en),
     .gated_clk(level_clk)
   );
@@ -344,7 +345,7 @@ module ldim
 
   ldim_clock_gate u_engine_clock_gate (
     .clk(pix_clk_root),
-    .enable(row_start | row_busy),
+    .enable(row_start | row_busy | ~pix_reset_n),
     .test_enable(scan_en),
     .gated_clk(engine_clk)
   );

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second reading of the
+plan against the requirements added cases S1 to S3. Each accepted finding
+changed the specification, and each is covered by a bench run, an assertion, a
+script or a sign-off check, named in the last column. The run names are those
+of ``design.json`` and ``doc/verification.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The SRAM LEFs obstruct met3 and met4 all round the supply rings, so a
+       grid on met1 to met4 leaves all eight SRAMs unpowered.
+     - serious
+     - Met4 stubs and via3 arrays onto the met3 rings where the macro leaves
+       met4 free, from a run-time LEF copy that opens only those windows.
+     - Macro trial through detailed routing, then ``signoff`` groups macros,
+       grid, routing, ir, drc and lvs on the routed layout.
+   * - R2
+     - Macro pins sit on all four faces. A macro flush with the core edge or a
+       neighbour leaves its side pins unroutable.
+     - serious
+     - Every macro at least 20 um inside the core edge with its halo over the
+       strip, at least 40 um between macros, side-gap tracks counted.
+     - ``scripts/check_floorplan.tcl`` in CI, global route with no overflow.
+   * - R3
+     - The SRAM address and mask pins have a 40 ps slew limit that no sky130
+       cell meets at ss, so about 22 pins a macro fail the electrical check.
+     - serious
+     - A buffer at each pin, a maximum transition on those pins in the SDC, and
+       the pins listed under ``[[timing.macro_pin]]`` with the reason.
+     - ``signoff`` electrical and sdc on the routed layout.
+   * - R4
+     - No SRAM has defined contents after reset. The temporal filter and the
+       engine read levels that were never written, so unknown or random
+       levels reach the grid, the gains and the driver.
+     - serious
+     - Levels invalid after a pixel reset, unity gain and a silent link until
+       the first error-free frame with ``enable`` set, a first level run
+       without the temporal term, frame checks from the first vertical sync.
+     - Bench runs of each reset alone, gate-level runs from random and
+       all-ones starts, the four-state reset simulation.
+   * - R5
+     - A reset of one side of the level FIFO alone leaves the other pointer,
+       so the reader sees stale words again and the writer overwrites unread
+       ones.
+     - serious
+     - Each domain's reset is synchronized into the other, either reset clears
+       both pointers, ``led_valid`` stays low until both sides are out of
+       reset, and the stream restarts at zone 0 of the newest set.
+     - Bench runs of ``pix_rst_n`` alone and ``led_rst_n`` alone with the link
+       stalled and the FIFO full.
+   * - R6
+     - Sticky bits in the pixel domain, cleared through frame-start shadows,
+       cannot be cleared while vertical sync is missing, so ``cfg_irq`` stays
+       high.
+     - serious
+     - Error events cross as handshaken events; the sticky bits, their
+       write-one-to-clear and ``cfg_irq`` live in the ``cfg_clk`` domain.
+     - Bench run with a missing vertical sync: the interrupt is raised,
+       cleared and raised again while no frame starts.
+   * - R7
+     - A requester that sees ``cfg_ack`` one edge late keeps ``cfg_req`` high,
+       so the block repeats the old transfer and loses the next write.
+     - serious
+     - A transfer starts only where ``cfg_req`` is high and ``cfg_ack`` was not
+       driven in the cycle before.
+     - Bench run of back-to-back transfers with every register and table word
+       read back.
+   * - R8
+     - With the link stalled for over a frame, strict bank alternation
+       overwrites the bank being streamed, so the driver gets a mixed frame and
+       then frames out of order.
+     - serious
+     - Bank ownership. The level unit never writes a bank that the streamer
+       holds and updates the newest bank in place instead. The streamer always
+       starts at zone 0 of the newest complete bank. Skipped sets are counted.
+     - Bench run with ``led_ready`` low for more than two frames, checking every
+       zone and level word and the skip count.
+   * - R9
+     - Shadows taken at frame start split one frame's levels, because a weight
+       written between the last active line and the next frame start applies
+       to only part of the zones.
+     - minor
+     - The configuration is taken at the vertical sync leading edge, and the
+       level unit and grid rows 0 to 2 start after it (see also S3).
+     - Bench run with a register write one clock before and one clock after
+       the capture point.
+   * - R10
+     - In shift mode the scan flip-flops time every functional crossing
+       between trees on ``scan_clk``, so tree insertion differences become
+       hold violations at ff.
+     - minor
+     - Tree insertion delays behind the clock muxes kept within about 0.5 ns
+       in shift, and the repair counted in the hold-buffer budget.
+     - Hold-buffer share script, ``signoff`` slack in shift at ff.
+   * - R11
+     - A chain that starts or ends on a ``led_clk`` flip-flop is about 1.5 ns
+       from the mean scan arrival, against 0.8 ns.
+     - minor
+     - Every chain starts and ends on ``pix_clk`` flip-flops near the south
+       edge, with lockup latches at each tree crossing.
+     - Scan check script and ``signoff`` clocks in shift.
+   * - S1
+     - Compensation starts before the tables are loaded. With video running
+       while the MCU boots, the first error-free frame is measured and
+       compensated with random coefficients and a random curve.
+     - serious
+     - CTRL.``enable``, 0 after reset. Until the pixel domain has taken it,
+       unity gain and no levels sent. Software sets it after loading the
+       tables.
+     - Bench workload run (unity frames before ``enable``), ``cfg_rst_n`` run.
+   * - S2
+     - Toggle crossings lose settings or create false errors when one domain
+       is reset alone. After an even number of updates a pixel reset leaves
+       the toggle at its reset value, so the new settings are never taken, and
+       a reset of either side of an error toggle raises a false error.
+     - serious
+     - Four-phase handshakes that idle at 0, and a configuration copy that
+       repeats whether or not it changed.
+     - Bench runs of ``pix_rst_n`` alone and ``cfg_rst_n`` alone (no false
+       STATUS bit, configuration in force after the reset).
+   * - S3
+     - Late and missing vertical syncs are found only after the level unit has
+       overwritten levels, so an in-place update mixes two frames.
+     - serious
+     - The level unit starts only at the vertical sync that ends an error-free
+       frame, and the configuration is taken there. The shortest vertical
+       blanking is specified from that edge.
+     - Bench frame-error run with the link stalled (late frame, then the
+       levels and link words checked).
