@@ -26,3 +26,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added in the layout"
+
+# shift mode: every functional port still reaches a scan flip-flop's data pin, so it is timed on scan_clk
+[[timing.port]]
+name = ["vin_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "led_ready", "scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["vout_*", "cfg_ack", "cfg_rdata*", "cfg_irq", "led_valid", "led_zone*", "led_level*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.macro_pin]]
+name = ["u_*_ram*.u_sram/addr0*", "u_*_ram*.u_sram/addr1*", "u_*_ram*.u_sram/wmask0*"]
+reason = "the SRAM views limit these pins to 40 ps, which no sky130 cell meets at ss; a buffer at each pin holds them to the 0.15 ns of the flow's run-time view"
