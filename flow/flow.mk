@@ -1,0 +1,129 @@
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+MACRO_DIR = $(FLOW_DIR)/macros
+export THREADS ?= 8
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+RTL_FILES = rtl/ldim_pkg.sv $(filter-out rtl/ldim_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_EXTRA ?=
+
+# a stage is redone when the content of its inputs changes, because each stamp is named by a hash of
+# the inputs' names and contents, chained to the stamp of the stage before.
+content_key = $(shell (echo $(1); cat $(1) 2>/dev/null) | sha256sum | cut -c1-16)
+
+# run-time SRAM views
+MACROS_KEY := $(call content_key,flow/sram_views.py $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib))
+MACROS_STAMP = $(MACRO_DIR)/stamp.$(MACROS_KEY)
+
+.PHONY: macros
+macros: $(MACROS_STAMP)
+
+$(MACROS_STAMP):
+	rm -rf $(MACRO_DIR)
+	mkdir -p $(MACRO_DIR)
+	python3 flow/sram_views.py $(SRAM_DIR) $(MACRO_DIR) $(SRAMS)
+	touch $@
+
+# synthesis
+export SLOW_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export MACRO_LIBS = $(foreach sram,$(SRAMS),$(abspath $(MACRO_DIR))/$(sram)_TT_1p8V_25C.lib)
+export MACRO_LEFS = $(foreach sram,$(SRAMS),$(abspath $(MACRO_DIR))/$(sram).lef)
+export SYNTH_DONT_USE = sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+    sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
+
+SYNTH_INPUTS = $(RTL_FILES) $(RTL_EXTRA) constraints/ldim_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_KEY := $(call content_key,$(SYNTH_INPUTS) $(MACROS_STAMP))
+SYNTH_STAMP = $(SYNTH_DIR)/stamp.$(SYNTH_KEY)
+
+.PHONY: synth
+synth: $(SYNTH_STAMP)
+
+$(SYNTH_STAMP): $(MACROS_STAMP)
+	rm -rf $(SYNTH_DIR)/stamp.* $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR)/ldim.v $(SYNTH_DIR)/stages constraints/ldim_func.sdc $(RTL_FILES) $(RTL_EXTRA) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+	touch $@
+
+# floorplan and placement, through the flow scripts
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(THREADS) LDIM_BUILD=$(abspath $(BUILD))
+RESULTS = $(FLOW_DIR)/results/sky130hd/ldim/base
+
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl \
+    flow/tapcell.tcl flow/pdn.tcl flow/sram_supply.tcl
+FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_INPUTS) $(SYNTH_STAMP))
+FLOORPLAN_STAMP = $(FLOW_DIR)/floorplan.$(FLOORPLAN_KEY)
+
+.PHONY: floorplan
+floorplan: $(FLOORPLAN_STAMP)
+
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	rm -rf $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/ldim.v $(RESULTS)/1_2_yosys.v
+	cp constraints/ldim_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/floorplan.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	touch $@
+
+PLACE_KEY := $(call content_key,$(FLOORPLAN_STAMP))
+PLACE_STAMP = $(FLOW_DIR)/place.$(PLACE_KEY)
+
+.PHONY: place
+place: $(PLACE_STAMP)
+
+$(PLACE_STAMP): $(FLOORPLAN_STAMP)
+	rm -f $(FLOW_DIR)/place.*
+	$(ORFS) do-place
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(FLOW_DIR)/placed.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	touch $@
+
+# cells of each unit, from a run that keeps the units' borders
+export UNIT_MODULES = ldim_video_timing ldim_statistics ldim_level_unit ldim_sequencer ldim_spread_engine \
+    ldim_pixel_path ldim_register_file ldim_config_sync ldim_status_sync ldim_level_streamer ldim_async_fifo \
+    ldim_driver_link ldim_reset_sync ldim_sram_2k ldim_sram_1k
+
+.PHONY: synth-units
+synth-units: $(MACROS_STAMP)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_UNITS_RUN) constraints/ldim_func.sdc $(RTL_FILES) $(RTL_EXTRA) \
+	    > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; false)
+	grep -E "^=== |cells$$" $(SYNTH_DIR)/units.log
+
+# floorplan targets on the placed design
+.PHONY: check-floorplan
+check-floorplan: $(PLACE_STAMP)
+	for stage in floorplan placed; do \
+	    DEF=$(FLOW_DIR)/$$stage.def STAGE=$$stage MACRO_LEFS="$(MACRO_LEFS)" $(PNR_RUN) scripts/check_floorplan.tcl \
+	        > $(FLOW_DIR)/check_$$stage.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL)|utilization|^outline|^floorplan check" $(FLOW_DIR)/check_$$stage.log; \
+	    test $$status -eq 0 || exit $$status; \
+	done
+
+# slow-corner timing of the placed design in each mode
+.PHONY: report-place
+report-place: $(PLACE_STAMP)
+	for mode in func shift; do \
+	    SLOW_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" DATABASE=$(RESULTS)/3_place.odb MODE_SDC=constraints/ldim_$$mode.sdc \
+	        $(PNR_RUN) flow/report_timing.tcl > $(FLOW_DIR)/timing_place_$$mode.txt 2>&1 || exit 1; \
+	    echo "$$mode: `grep -E '^(worst slack|tns)' $(FLOW_DIR)/timing_place_$$mode.txt | tr '\n' ' '`"; \
+	done
+
+# the placed netlist against the RTL, in functional mode
+.PHONY: equiv
+equiv: $(PLACE_STAMP)
+	ODB_FILE=$(RESULTS)/3_place.odb VERILOG_FILE=$(FLOW_DIR)/placed.v $(PNR_RUN) $(FLOW_HOME)/scripts/write_verilog.tcl > /dev/null
+	$(EQUIV_SCRIPT) $(FLOW_DIR)/equiv $(FLOW_DIR)/placed.v $(SYNTH_DIR)/stages $(RTL_FILES) $(RTL_EXTRA)
+
+# the floorplan check must fail on a copy of the placed design with one macro moved
+.PHONY: check-floorplan-case
+check-floorplan-case: $(PLACE_STAMP)
+	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/floorplan_macro_moved.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases
