@@ -8,6 +8,25 @@
     "rtl/ldim_clock_gate.sv",
     "rtl/ldim_sram_2k.sv",
     "rtl/ldim_sram_1k.sv",
+    "rtl/ldim_video_timing.sv",
+    "rtl/ldim_statistics.sv",
+    "rtl/ldim_level_unit.sv",
+    "rtl/ldim_sequencer.sv",
+    "rtl/ldim_mac_lane.sv",
+    "rtl/ldim_curve_lookup.sv",
+    "rtl/ldim_spread_engine.sv",
+    "rtl/ldim_vertical_interp.sv",
+    "rtl/ldim_horizontal_interp.sv",
+    "rtl/ldim_reciprocal.sv",
+    "rtl/ldim_color_scale.sv",
+    "rtl/ldim_soft_clip.sv",
+    "rtl/ldim_pixel_path.sv",
+    "rtl/ldim_register_file.sv",
+    "rtl/ldim_config_sync.sv",
+    "rtl/ldim_status_sync.sv",
+    "rtl/ldim_level_streamer.sv",
+    "rtl/ldim_async_fifo.sv",
+    "rtl/ldim_driver_link.sv",
     "rtl/ldim.sv"
   ],
   "inc": [],
@@ -27,8 +46,9 @@
     "files": ["tb/ldim_model_pkg.sv", "tb/ldim_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=frame_errors", "+test=resets", "+test=register_port"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/ldim_model_pkg.sv",
