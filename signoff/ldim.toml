@@ -15,11 +15,21 @@ sdc = ["constraints/ldim_func.sdc"]
 name = "shift"
 sdc = ["constraints/ldim_shift.sdc"]
 
+# the layout's run-time copies, with the supply windows opened in met4 and antenna gate areas on the inputs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while the launching clock is low"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -37,6 +47,17 @@ input_ns = [0.0, 16.0]
 name = ["vout_*", "cfg_ack", "cfg_rdata*", "cfg_irq", "led_valid", "led_zone*", "led_level*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+
+# functional mode: the chain ends are timed against pix_clk like the video ports beside them
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
 
 [[timing.macro_pin]]
 name = ["u_*_ram*.u_sram/addr0*", "u_*_ram*.u_sram/addr1*", "u_*_ram*.u_sram/wmask0*"]
