@@ -17,3 +17,10 @@ EQUIV_SCRIPT = tools/equiv.sh
 
 # simulation
 SIM_EXE = poppy
+
+# four-state simulation of the reset, on the RTL or a netlist
+RESET_SIM_RUN = $(SIM_EXE) sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --top ldim_reset_tb
+
+# layout: the tree builder's skew bound, and the repair of the routed design
+export CTS_SKEW_ARGS = -max_skew 0.25
+ECO_SCRIPT = tools/eco.tcl
