@@ -11,6 +11,7 @@ export SYNTH_NETLIST_FILES = $(LDIM_BUILD)/synth/ldim.v
 export SDC_FILE = $(LDIM_ROOT)/constraints/ldim_func.sdc
 # the flow unsets SDC_FILE before the hooks that follow the clock tree
 export LDIM_SDC = $(LDIM_ROOT)/constraints/ldim_func.sdc
+export LDIM_SHIFT_SDC = $(LDIM_ROOT)/constraints/ldim_shift.sdc
 
 # SRAM views, copied at run time with the pin limit eased and the supply windows opened
 SRAM_2K = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -43,6 +44,23 @@ export IO_PLACER_V = met2
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LDIM_ROOT)/flow/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+
+# clock tree, with the repair after it on port budgets that follow the tree
+export PRE_CTS_TCL = $(LDIM_ROOT)/flow/cts_setup.tcl
+# leaves are clkbuf_16, which keeps register clock pins under 150 ps at tt once routed
+export CTS_ARGS = $(CTS_SKEW_ARGS) -sink_clustering_size 64 -sink_clustering_max_diameter 120 \
+    -buf_list "sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16" -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LDIM_ROOT)/flow/cts_repair.tcl
+
+# routing
+# repair on global routes buffers some 1,500 nets against crosstalk, which no limit asks for, and the
+# incremental route then overflows at the inner corner. Timing is mended on the routed design instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LDIM_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LDIM_ROOT)/flow/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -66,7 +66,7 @@ FLOORPLAN_STAMP = $(FLOW_DIR)/floorplan.$(FLOORPLAN_KEY)
 floorplan: $(FLOORPLAN_STAMP)
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	rm -rf $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/ldim.v $(RESULTS)/1_2_yosys.v
 	cp constraints/ldim_func.sdc $(RESULTS)/1_2_yosys.sdc
@@ -74,7 +74,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/floorplan.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $@
 
-PLACE_KEY := $(call content_key,$(FLOORPLAN_STAMP))
+PLACE_KEY := $(call content_key,flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
 PLACE_STAMP = $(FLOW_DIR)/place.$(PLACE_KEY)
 
 .PHONY: place
@@ -84,6 +84,76 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	rm -f $(FLOW_DIR)/place.*
 	$(ORFS) do-place
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(FLOW_DIR)/placed.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	touch $@
+
+# clock trees, and repair on the built trees
+CTS_KEY := $(call content_key,flow/cts_setup.tcl flow/sram_clocks.tcl flow/scan_clock.tcl flow/cts_repair.tcl \
+    flow/modes.tcl $(PLACE_STAMP))
+CTS_STAMP = $(FLOW_DIR)/cts.$(CTS_KEY)
+
+.PHONY: cts
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(FLOW_DIR)/cts.*
+	$(ORFS) do-cts
+	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$(FLOW_DIR)/cts.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	touch $@
+
+# global route, repair on its wires and antennas
+GRT_KEY := $(call content_key,flow/global_route.tcl flow/antennas.tcl $(CTS_STAMP))
+GRT_STAMP = $(FLOW_DIR)/grt.$(GRT_KEY)
+
+.PHONY: grt
+grt: $(GRT_STAMP)
+
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -f $(FLOW_DIR)/grt.*
+	$(ORFS) do-5_1_grt
+	ODB_FILE=$(RESULTS)/5_1_grt.odb DEF_FILE=$(FLOW_DIR)/grt.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	touch $@
+
+# detailed route and filler cells
+ROUTE_KEY := $(call content_key,$(GRT_STAMP))
+ROUTE_STAMP = $(FLOW_DIR)/route.$(ROUTE_KEY)
+
+.PHONY: route
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): $(GRT_STAMP)
+	rm -f $(FLOW_DIR)/route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(FLOW_DIR)/routed.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	touch $@
+
+# timing and limits mended on the routed design
+ECO_KEY := $(call content_key,$(ECO_SCRIPT) $(ROUTE_STAMP))
+ECO_STAMP = $(FLOW_DIR)/eco.$(ECO_KEY)
+
+.PHONY: eco
+eco: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ROUTE_STAMP)
+	rm -f $(FLOW_DIR)/eco.*
+	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(FLOW_DIR)/eco.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	touch $@
+
+# final database, DEF and GDS with the SRAMs merged
+FINAL_DIR = $(FLOW_DIR)/final
+FINISH_KEY := $(call content_key,flow/gds_pins.py $(ECO_STAMP))
+FINISH_STAMP = $(FINAL_DIR)/stamp.$(FINISH_KEY)
+
+.PHONY: finish
+finish: $(FINISH_STAMP)
+
+$(FINISH_STAMP): $(ECO_STAMP)
+	rm -rf $(FINAL_DIR)
+	$(ORFS) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ldim.def
+	python3 flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL_DIR)/ldim.gds
 	touch $@
 
 # cells of each unit, from a run that keeps the units' borders
@@ -127,3 +197,42 @@ equiv: $(PLACE_STAMP)
 .PHONY: check-floorplan-case
 check-floorplan-case: $(PLACE_STAMP)
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/floorplan_macro_moved.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases
+
+# the layout's own checks on the final DEF, timed with the final extraction
+LAYOUT_ENV = DEF=$(FINAL_DIR)/ldim.def SPEF=$(RESULTS)/6_final.spef MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
+
+.PHONY: check-scan check-hold report-clocks check-layout
+check-layout: check-scan check-hold report-clocks
+
+check-scan: $(FINISH_STAMP)
+	$(LAYOUT_ENV) $(PNR_RUN) scripts/check_scan.tcl > $(FINAL_DIR)/check_scan.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)|^scan check" $(FINAL_DIR)/check_scan.log; exit $$status
+
+check-hold: $(FINISH_STAMP)
+	$(LAYOUT_ENV) $(PNR_RUN) scripts/hold_buffers.tcl > $(FINAL_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)|^standard cells|^hold cells" $(FINAL_DIR)/hold_buffers.log; exit $$status
+
+report-clocks: $(FINISH_STAMP)
+	status=0; \
+	for mode in func shift; do \
+	    for corner in ss tt ff; do \
+	        $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_report.tcl \
+	            > $(FINAL_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -E "^(PASS|FAIL)" $(FINAL_DIR)/clocks_$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	exit $$status
+
+# each layout check must fail on its bad case
+.PHONY: check-layout-cases
+check-layout-cases: $(FINISH_STAMP)
+	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/scan_lockup_bypassed.sh $(abspath $(FINAL_DIR))/ldim.def $(FLOW_DIR)/cases
+	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/hold_buffers_over.sh $(abspath $(FINAL_DIR))/ldim.def $(FLOW_DIR)/cases
+	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" tests/cases/clock_leaf_weakened.sh \
+	    $(FINAL_DIR)/ldim.def $(RESULTS)/6_final.spef $(FLOW_DIR)/cases
+
+# picture of the routed layout
+.PHONY: image
+image: $(FINISH_STAMP)
+	DEF=$(FINAL_DIR)/ldim.def MACRO_LEFS="$(MACRO_LEFS)" IMAGE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1

@@ -1,0 +1,3 @@
+# both modes on the built trees, for the repairs of this stage
+set ::clock_tree_built 1
+source $::env(LDIM_ROOT)/flow/modes.tcl

@@ -1,0 +1,102 @@
+# usage: DEF=ldim.def SPEF=ldim.spef CORNER=ss|tt|ff MODE=func|shift MACRO_LEFS="..." MACRO_LIBS="..." openroad -exit scripts/clock_report.tcl
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set libraries {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80 ff sky130_fd_sc_hd__ff_n40C_1v95}
+
+# limits of the specification
+set skew_limit {pix 0.6 cfg 0.8 led 0.8}
+set insertion_limit 3.5
+set shift_spread_limit 0.5
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_liberty $cell_libs/[dict get $libraries $corner].lib
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(DEF)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/ldim_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# sinks of each tree: register and latch clock pins and SRAM clock pins, traced from its root mux
+set block [ord::get_db_block]
+set failures 0
+set means {}
+foreach {tree root} {pix u_pix_clock_mux.u_mux cfg u_cfg_clock_mux.u_mux led u_led_clock_mux.u_mux} {
+    set queue [list [[[$block findInst $root] findITerm X] getNet]]
+    set times {}
+    set names {}
+    set slew_most 0.0
+    set slew_pin ""
+    set early_least inf
+    set late_most -inf
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock] || $pin in {CLK GATE_N} && ![string match *clkp* [$master getName]]} {
+                set sink [get_pins [$inst getName]/$pin]
+                set late [get_property $sink arrival_max_rise]
+                set early [get_property $sink arrival_min_rise]
+                lappend times [expr {($late + $early) / 2.0}]
+                lappend names [get_full_name $sink]
+                set slew [get_property $sink slew_max]
+                if {$slew > $slew_most} {
+                    set slew_most $slew
+                    set slew_pin [get_full_name $sink]
+                }
+                set early_least [expr {min($early_least, $early)}]
+                set late_most [expr {max($late_most, $late)}]
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+
+    set order [lsort -real -indices $times]
+    set first [lindex $times [lindex $order 0]]
+    set last [lindex $times [lindex $order end]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $tree $mean
+    set skew [expr {$last - $first}]
+    set status [expr {$skew <= [dict get $skew_limit $tree] && $last <= $insertion_limit ? "PASS" : "FAIL"}]
+    if {$status eq "FAIL"} {
+        incr failures
+    }
+    puts [format "%s  %-5s %-3s %-3s sinks %4d  insertion %.3f to %.3f ns (mean %.3f)  skew %.3f ns (limit %.1f)  early %.3f late %.3f" \
+        $status $mode $corner $tree [llength $times] $first $last $mean $skew [dict get $skew_limit $tree] $early_least $late_most]
+    puts "      earliest [lindex $names [lindex $order 0]], latest [lindex $names [lindex $order end]]"
+    puts [format "      slowest edge %.3f ns at %s" $slew_most $slew_pin]
+}
+
+# in shift the three trees hang on one clock
+if {$mode eq "shift"} {
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    set status [expr {$spread <= $shift_spread_limit ? "PASS" : "FAIL"}]
+    if {$status eq "FAIL"} {
+        incr failures
+    }
+    puts [format "%s  %-5s %-3s trees apart %.3f ns (limit %.1f)" $status $mode $corner $spread $shift_spread_limit]
+}
+
+if {$failures} {
+    puts "clock report: $failures failed"
+    exit 1
+}
+puts "clock report: all passed"
