@@ -1,0 +1,127 @@
+Floorplan and clocking
+======================
+
+The block is an L, a rectangle whose north-east corner is left free for the MCU
+subsystem. Video enters on the west edge and leaves on the east edge, the
+register port faces the notch, the driver link is on the north edge and the
+test pins are on the south edge. Signals and supplies use met1 to met4, because
+met5 belongs to the chip.
+
+Outline
+-------
+
+The outline is derived in ``flow/floorplan.tcl`` from the synthesized cell area
+and the macro sizes, and is measured again after the macros are placed.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Die
+     - 2,180.40 x 1,640.16 um
+     - core plus a margin of 5.06 um (11 sites) and 5.44 um (2 rows)
+   * - Notch
+     - 663.78 x 520.88 um
+     - east of level 1 and the register-file column, above the middle row
+   * - Core width
+     - 2,170.28 um
+     - 2 x 20 um halo + 3 x 683.1 um + 2 x 40 um gaps, on the site grid
+   * - Channels S and N
+     - 60 um
+     - statistics writes, curve lookup and grid writes below; driver link above
+   * - Channels A and B
+     - 61.7 um
+     - the rest of the row area for 45% utilization, split evenly
+   * - Register-file column
+     - 60 um
+     - at the inner corner of the L, beside the notch faces
+   * - Utilization at the floorplan
+     - 45.2%
+     - 275,175 um2 of cells with scan flip-flops and taps over 635,349 um2 of rows
+
+Utilization is standard-cell area, scan flip-flops and taps included, over the
+row area outside the macro halos. Channels A and B are first computed from the
+target area and then corrected by the rows that the snapped macro rows really
+leave. Each macro row is placed so that its top edge lies 0.8 um above a
+multiple of 6.9 um, where the router reaches the macros' top pins.
+
+Macros
+------
+
+Each macro stands 20 um inside the core edge with its halo over that strip,
+and adjacent macros stand 40 um apart, because the macros have pins on all four
+faces. The curve SRAM, which is narrower, is centred in the middle column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Bottom edge (core)
+     - West to east
+     - Orientation
+   * - top
+     - 1,136.76 um
+     - ``u_level_ram0``, ``u_level_ram1``
+     - MX
+   * - middle
+     - 612.36 um
+     - ``u_coef_ram0``, ``u_coef_ram1``, ``u_coef_ram2``
+     - R0
+   * - bottom
+     - 87.96 um
+     - ``u_stats_ram``, ``u_curve_ram``, ``u_grid_ram``
+     - R0, MX, R0
+
+The top row is mirrored so that the level SRAMs' read ports face the lanes in
+channel B and their write ports face the driver link in channel N. The curve
+SRAM is mirrored so that its read port faces channel S, where the curve lookup
+and grid writes sit.
+
+Power grid
+----------
+
+The grid is met1 rails and met4 straps. The SRAM views obstruct met3 and met4
+all round their supply rings, so the grid reaches each ring with eight VDD and
+eight VSS met4 stubs and via3 arrays in the windows where the macro leaves met4
+free above its met3 rings, on the south and north faces. A run-time copy of each
+macro view opens only those windows, and keeps 0.3 um from the macro's own met4
+in its GDS. Met4 blockages in front of each macro face keep the core straps
+clear of the macro's side pins while the grid is built. The static IR drop is
+judged with feed points where the chip's met5 straps, assumed every 100 um,
+cross the met4 straps.
+
+Clocks
+------
+
+Each functional clock enters through a clock mux that selects ``scan_clk`` in
+shift mode, and each has its own tree. The coefficient and curve SRAMs have
+``clk0`` on the ``cfg_clk`` tree and ``clk1`` on the ``pix_clk`` tree. The level
+unit and the light-spread engine hang on clock gates of the ``pix_clk`` tree.
+The trees are built with the SRAM clock pins as sinks and each SRAM clock pin
+has its own buffer. In shift mode the three trees behind the muxes are balanced
+to within 0.5 ns, because the scan flip-flops time the functional crossings
+between trees on ``scan_clk``.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - Clock
+     - Skew
+     - Insertion delay
+   * - ``pix_clk``
+     - 0.6 ns
+     - 3.5 ns at most
+   * - ``cfg_clk``, ``led_clk``, ``scan_clk``
+     - 0.8 ns
+     - 3.5 ns at most
+
+Scan
+----
+
+Eight chains are stitched by location after global placement, ordered by clock
+tree, with a lockup latch (``sky130_fd_sc_hd__dlxtn_1``) wherever a chain
+passes from one tree to another. Every chain starts and ends on ``pix_clk``
+flip-flops near the south edge, so the scan ports meet the port-skew check
+against that tree, and no chain ends on the first stage of a synchronizer.

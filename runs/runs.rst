@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst at ss in func
+(setup) and the worst over all corners and modes (hold), in ns. Overflow is the
+global router's share of the die above capacity, or the count of gcell edges
+short of tracks where given. Area is standard-cell area. The records beside
+this file give the cause and fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - supply trial, stand-in units
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 753, then 0
+     - 
+     - ``02_sram_supply``
+   * - first synthesis of the full RTL
+     - placement
+     - +0.762
+     - 0
+     - 
+     - 2.1% of the die
+     - 
+     - 275,175 at floorplan
+     - ``03_synthesis_outline``, ``04_placement``
+   * - soft blockage beside the curve SRAM
+     - placement
+     - -0.327
+     - -0.551
+     - 
+     - 3.9% of the die
+     - 
+     - 
+     - ``04_placement``
+   * - scan chains in stripes
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 11,992 edges
+     - 
+     - 
+     - ``05_scan_chains``
+   * - scan chains along the channels
+     - global route
+     - 
+     - 
+     - 
+     - 0 edges
+     - 
+     - 
+     - ``05_scan_chains``
+   * - first trees
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``06_clock_trees``
+   * - routed, before repair
+     - detailed route
+     - -0.95
+     - -9.92
+     - 
+     - 0 edges
+     - 0
+     - 
+     - ``07_routed_repair``
+   * - routed and repaired (commit 71e2a9b)
+     - GDS
+     - +0.262
+     - 0
+     - +0.057
+     - 0 edges
+     - 0
+     - 344,552
+     - ``07_routed_repair``
