@@ -387,6 +387,12 @@ Status crosses the other way through a second four-phase handshake. Error
 events are gathered in the pixel domain and ORed into the sticky bits in the
 ``cfg_clk`` domain, so a clear acts at once whether or not frames arrive.
 Neither handshake creates an event or an update on a reset of either side.
+The receiving side of each handshake keeps no reset on its request synchronizer
+and acknowledge, so that a reset there neither disturbs a transfer in flight
+nor makes an old copy look new. After a reset of its own side, each sending
+side waits 15 of its own cycles before its next request, so that an
+acknowledge still in flight drains first. This holds for the clock periods of
+this specification.
 
 Start-up and reset
 ------------------
@@ -554,6 +560,16 @@ Signals and supplies use met1 to met4, because met5 belongs to the chip. The
 grid is met1 rails and met4 straps. Static IR drop is at most 3% of 1.8 V on
 each rail, with 4 mW for each SRAM. The SRAM supply rings are reached with met4
 stubs and via3 arrays where the macro leaves met4 free above its met3 rings.
+
+Size
+----
+
+The first synthesis of the full RTL at ss gave 21,460 cells, 4,758 of them
+flip-flops, against the 37,000 of the first estimate and the requirements'
+figure of about 40,000. The count is more than a quarter below 40,000, so the
+planned size is corrected to about 21,500 cells before scan. The lane count
+stays at six. The pixel path (9,036 cells) and the light-spread engine (6,289)
+are the largest units.
 
 Verification figures
 --------------------
