@@ -2,9 +2,9 @@ First synthesis and the outline
 ===============================
 
 The first synthesis of the full RTL at ss gave 21,460 cells, 4,758 of them
-registers, and about 245,000 um2 of standard cells before scan. The plan's
+registers, and about 245,000 um2 of standard cells before scan. The first
 estimate was 37,000 cells, and the requirements speak of about 40,000. The
-count is 46% below 40,000, so by the plan's rule the planned size is corrected
+count is 46% below 40,000, so by the specification's rule the planned size is corrected
 to about 21,500 cells rather than the design being padded or cut.
 
 .. list-table:: Cells by unit (units kept apart)
@@ -12,7 +12,7 @@ to about 21,500 cells rather than the design being padded or cut.
 
    * - Unit
      - Cells
-     - Plan
+     - Estimate
    * - Pixel path
      - 9,036
      - 13,000
