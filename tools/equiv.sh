@@ -12,14 +12,16 @@ rm -rf "$folder"
 mkdir -p "$folder/in"
 cp "$SLOW_CELL_LIB" "$folder/in/cells.lib"
 cp $MACRO_LIBS "$folder/in/"
-cp "$netlist" "$folder/in/net.v"
+# the stitched chains drive scan_out, which the RTL ties low: the port leaves both sides, and the
+# chains are checked by the scan shift simulation
+sed -e '/^ *scan_out,$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' "$netlist" > "$folder/in/net.v"
 cp -r "$stages" "$folder/in/stages"
 
 libraries="--lib $folder/in/cells.lib"
 for view in $MACRO_LIBS; do
     libraries="$libraries --lib $folder/in/$(basename $view)"
 done
-gatesyn ref --top ldim $libraries -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@"
+gatesyn ref --top ldim $libraries --remove-port scan_out -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@"
 
 # functional mode only: scan and the clock muxes are held off, as sign-off's [[inserted]] entry says
 cat > "$folder/job.yaml" <<JOB
