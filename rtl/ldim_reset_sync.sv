@@ -5,11 +5,15 @@ module ldim_reset_sync (
   output logic rst_out_n
 );
 
+  logic reset_n;
   logic stage;
   logic synced;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  // the reset pins must not clear the synchronizer stages while they shift as part of a chain
+  assign reset_n = rst_in_n | scan_mode;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       stage <= 1'b0;
       synced <= 1'b0;
     end else begin

@@ -6,7 +6,7 @@ copy=build/reset-case
 rm -rf $copy
 mkdir -p $copy/rtl
 cp rtl/*.sv $copy/rtl/
-sed -i "s/if (!rst_in_n) begin/if (1'b0) begin/" $copy/rtl/ldim_reset_sync.sv
+sed -i "s/if (!reset_n) begin/if (1'b0) begin/" $copy/rtl/ldim_reset_sync.sv
 grep -q "if (1'b0) begin" $copy/rtl/ldim_reset_sync.sv
 files="$copy/rtl/ldim_pkg.sv $(ls $copy/rtl/*.sv | grep -v ldim_pkg)"
 if make --no-print-directory reset-sim RESET_DESIGN="$files" RESET_DIR=$copy/sim > $copy/make.log 2>&1; then
