@@ -21,6 +21,9 @@ SIM_EXE = poppy
 # four-state simulation of the reset, on the RTL or a netlist
 RESET_SIM_RUN = $(SIM_EXE) sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --top ldim_reset_tb
 
+# four-state shift of the scan chains through the routed netlist
+SCAN_SIM_RUN = $(SIM_EXE) sim --threads 4 -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --top ldim_scan_tb
+
 # layout: the tree builder's skew bound, and the repair of the routed design
 export CTS_SKEW_ARGS = -max_skew 0.25
 ECO_SCRIPT = tools/eco.tcl
