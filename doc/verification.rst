@@ -101,28 +101,32 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        configurations throughout, and frame 2 does not use the late write.
      - Figures, "Configuration", "Level banks and streaming", R8, R9, S1
    * - ``frame_errors``
-     - A short line (958 clocks) and a long line (964 clocks), an early vertical
-       sync after 60 lines, a duplicate vertical sync 23,000 clocks after the one
-       before, then a frame of 3,050 lines without vertical sync, which is late
-       at its 1,081st line and missing at 1,500,000 and 3,000,000 clocks. The
-       link is stalled from before the only level set until the late error.
+     - A short line (958 clocks) and a long line (1,030 clocks, beyond the
+       saturation of the column counter), an early vertical sync after 60
+       lines, a duplicate vertical sync 23,000 clocks after the one before, then
+       a frame of 3,050 lines without vertical sync, which is late at its
+       1,081st line and missing at 1,500,000 and 3,000,000 clocks. The link is
+       stalled from before the only level set until the late error. The
+       settings saturate the arithmetic: SPATIAL 0x0030_60C0, SPREAD 10,
+       GAIN_MAX 0xFFFF, CLIP 0x00FF_0040 and the split curve.
      - Each STATUS bit as it is raised, ``cfg_irq`` with the bit enabled and
        masked, write-one-to-clear. No level update after any erroneous frame,
        and the pixels during and after the errors compensated from the one set.
        The missing error is raised, cleared and raised again while no frame
-       starts.
+       starts. The clamp of the spatial filter, the engine and the curve, and
+       soft-clip inputs above 8,192, all seen in the pixels.
      - "Frame checks", R6, S3
    * - ``resets``
      - Each reset alone in mid-frame: ``led_rst_n`` with the link stalled and
        the FIFO full, and ``led_ready`` high at the release; ``cfg_rst_n`` with
        a register read held across the release; ``pix_rst_n`` for 37 clocks with
-       the video running. Then ``enable`` is set again with other settings and
-       the identity curve.
+       the video running, and again for two clocks in mid-line. Then ``enable``
+       is set again with other settings and the identity curve.
      - The set resent from zone 0 after the link reset. Registers at reset values
        and tables kept after the register reset. Unity gain and a silent link
        until the frame after the first measured frame, FRAMES and ROW_CYCLES 0,
        a first level run without the temporal term, and no STATUS bit from any
-       reset.
+       reset. No pixel from before the short pixel reset appears after it.
      - "Start-up and reset", R4, R5, S1, S2
    * - ``register_port``
      - Every register and eight unused addresses read at reset, then written
@@ -136,6 +140,13 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
 
 Table loads and settings are written back to back, with the requester holding
 the old request for one edge after ``cfg_ack``, as in finding R7.
+
+The split curve of the ``frame_errors`` run is flat at 440 in the even segments,
+where the gain is about 9.3, and starts at 0xFFF0 with slope 0xFFFF in the odd
+segments, which therefore clamp at 65,535. Neighbouring grid samples then differ
+widely, so the interpolated luminance, and with it the gain, takes almost every
+value between the two. The short pixel reset is shorter than the ten stages of
+the pixel path, so a stage that kept its data through a reset would show it.
 
 Figures
 -------
@@ -178,14 +189,14 @@ Where the specification leaves a point open, the model takes the reading below.
 Run time
 --------
 
-A frame takes 1,104,000 clocks, and the kit's SRAM models, which schedule
-delayed events at every clock edge, hold the simulation to between 180,000 and
-250,000 ``pix_clk`` cycles a second, depending on the load of the machine. The
-late frame and the missing vertical sync share one frame, and the link stall
+A frame takes 1,104,000 clocks. The sign-off simulates the SRAMs with the cycle
+models of ``tb/models``, and the bench then runs at about 400,000 ``pix_clk``
+cycles a second (5.1 to 5.9 ms of simulated time a second on a loaded machine).
+The late frame and the missing vertical sync share one frame, and the link stall
 and the capture writes share the workload run, to save frames. The times below
-are those of one sign-off run. Three sign-off runs took 54 s, 41 s and 45 s in
-all, so the runs are at or over the 40 s that gate-level simulation and mutation
-testing allow for.
+are those of the sign-off run ``--only bench,coverage,mutants`` of this revision,
+whose ``rtl_simulation_s`` was 24.9 s, under the 40 s that gate-level simulation
+and mutation testing allow for.
 
 .. list-table::
    :header-rows: 1
@@ -195,19 +206,220 @@ testing allow for.
      - Time
    * - ``workload``
      - 3.36 M
-     - 15.4 s
+     - 8.8 s
    * - ``frame_errors``
      - 4.35 M
-     - 19.3 s
+     - 9.9 s
    * - ``resets``
-     - 2.46 M
-     - 10.0 s
+     - 2.48 M
+     - 6.0 s
    * - ``register_port``
      - 0.06 M
-     - 0.3 s
+     - 0.2 s
    * - total
-     - 10.23 M
-     - 45.0 s
+     - 10.25 M
+     - 24.9 s
+
+Coverage and mutants
+--------------------
+
+The same sign-off run gave the figures below. No code is excluded from
+coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - Lines
+     - 98.3% (1,185 of 1,205)
+     - 90%
+   * - Branches
+     - 98.5% (524 of 532)
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 caught (2 proved equivalent, 2 set aside)
+     - 26
+   * - Mutants in control logic
+     - 17 of 20 caught (1 proved equivalent, 2 set aside)
+     - 14
+
+Before the split curve, the saturating settings, the 1,030-clock line and the
+short pixel reset were added, the figures were 97.7% of branches, 25 of 30 and
+17 of 20. The split curve catches a constant bit inverted in the clamp of the
+curve lookup, the low knee with the high gain limit a stuck bit of the
+soft-clip product, and the short pixel reset the loss of the reset of the pixel
+path's data-enable stages.
+
+The branches not reached are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Branch
+     - Why no run reaches it
+   * - ``ldim_sequencer.sv`` lines 130, 139, 147, 150 and 155
+     - a leading edge while the level unit or the blanking rows run
+     - the edge would come within 22,000 clocks of the one before, which only
+       blanking shorter than the supported minimum gives
+   * - ``ldim_sequencer.sv`` line 120
+     - ``enable`` set, the frame not error-free and no valid levels
+     - no run takes ``enable`` at an edge that closes a frame with an error
+       while no level set exists
+   * - ``ldim_statistics.sv`` line 65
+     - a line that begins in the clock of a leading edge
+     - the supported blanking keeps 24,000 clocks between the two
+   * - ``ldim_level_streamer.sv`` line 95
+     - a word popped while both queue words are valid and a fetch returns
+     - none can, because ``credit`` counts the queued and the fetched words
+       and stays at two or less
+
+The mutants that survive are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ROW_CYCLES bit 3 stuck at 0 in the status copy (``ldim_status_sync.sv``
+       line 66)
+     - every grid row takes exactly 5,428 clocks, whose bit 3 is 0
+   * - ``~pix_reset_n`` inverted in the enable of the engine's clock gate
+       (``ldim.sv`` line 348)
+     - the engine then runs on every clock after reset and stops during it,
+       and every register that it uses in a row is written in that row before
+       it is read, so only the power changes
+   * - ``request`` dropped from the raise of the configuration handshake
+       (``ldim_config_sync.sv`` line 53)
+     - the copy is then refreshed for two or three more ``cfg_clk`` cycles
+       of each handshake, which shortens the latency of a write within what
+       the specification allows
+   * - ``level_start`` dropped from the start of a stream
+       (``ldim_sequencer.sv`` line 79)
+     - it shows only when the link reset is released, or the stream ends, in
+       the very clock in which the level unit starts
+   * - bit 7 of the skip counter stuck at 0 (``ldim_sequencer.sv`` line 219)
+     - 128 skipped sets take more than 128 frames
+
+Netlist simulations
+-------------------
+
+Two simulations run on the routed netlist that ``make finish`` writes
+(``6_final.v``, with ``ldim.def`` beside it), in the four-state simulator with
+the kit's cell models (``FUNCTIONAL``, unit delay, no specify blocks). The
+written netlist holds no fill, tap or decap instances, so it is simulated as it
+stands. Both targets take the files as they are and never start the layout.
+
+``make reset-sim-netlist`` runs the reset testbench, ``tests/reset/ldim_reset_tb.sv``,
+on the netlist with the kit's SRAM models, as ``make reset-sim`` does on the
+RTL. Every video output, ``cfg_ack``, ``cfg_rdata``, ``cfg_irq`` and
+``led_valid`` must be known once the resets have been released. ``scan_out``
+is not checked, because in the functional mode it carries the last flip-flop of
+a chain, which may be a data register without a reset.
+
+``make scan-sim`` runs ``tests/scan/ldim_scan_tb.sv`` with ``scan_mode`` and
+``scan_en`` at 1, the SRAM cycle models of ``tb/models`` and random data on
+every functional input, while the three functional clocks keep running, so that
+a clock mux that let one through would show. Each chain is first filled with
+1,024 unknown bits, so that every flip-flop is unknown when the pattern starts,
+and then takes 1,024 alternating bits (with a phase of its own), 1,024 random
+bits and 1,024 random bits more, one bit each 40 ns ``scan_clk`` cycle.
+``scan_out`` is sampled before each rising edge. The length of a chain is the
+shift at which its first known bit leaves it, and from there every bit must
+equal the bit that went in that many shifts before. The target counts the
+flip-flops of each chain in the routed DEF with ``scripts/check_scan.tcl`` and
+passes them to the testbench, which fails on a length that differs, a wrong
+bit or an unknown bit. The lockup latches add no shift, so the length is the
+number of flip-flops.
+
+The shift runs twice, first with the three reset pins held high, as a tester
+holds them, then with them held low, where ``scan_mode`` alone must keep every
+reset inactive.
+
+``make scan-sim-case`` runs ``tests/cases/scan_sim_swapped_inputs.sh``, which
+swaps the inputs of chains 2 and 5 in a copy of the netlist. Both chains are 595
+flip-flops long, so only the data tells them apart, and the simulation must
+fail on both.
+
+The netlist written at 08:30 on 20 December (4,756 scan flip-flops, ten lockup
+latches) gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops in the DEF
+     - Length in the simulation
+     - Lockup latches
+     - Reset pins high
+     - Reset pins low
+   * - 0
+     - 594
+     - 594
+     - 0
+     - pass
+     - pass
+   * - 1
+     - 594
+     - 594
+     - 2
+     - pass
+     - fail
+   * - 2
+     - 595
+     - 595
+     - 2
+     - pass
+     - pass
+   * - 3
+     - 594
+     - 594
+     - 2
+     - pass
+     - pass
+   * - 4
+     - 595
+     - 595
+     - 0
+     - pass
+     - pass
+   * - 5
+     - 595
+     - 595
+     - 2
+     - pass
+     - fail
+   * - 6
+     - 595
+     - 595
+     - 2
+     - pass
+     - fail
+   * - 7
+     - 594
+     - 594
+     - 2
+     - pass
+     - pass
+
+With the reset pins high every chain passes, with 2,477 or 2,478 bits checked
+on each and none wrong or unknown. The reset netlist simulation passes.
+
+With the reset pins low, chains 1, 5 and 6 put out known bits from the first
+shift and then 0 throughout. They hold the ten flip-flops of the five reset
+synchronizers (``u_pix_reset_sync``, ``u_cfg_reset_sync``,
+``u_led_reset_sync``, ``u_led_reset_in_pix`` and ``u_pix_reset_in_led``), and
+``ldim_reset_sync`` resets ``stage`` and ``synced`` directly from
+``rst_in_n``. ``scan_mode`` forces only its output. The chains therefore shift
+only while the tester holds ``pix_rst_n``, ``cfg_rst_n`` and ``led_rst_n``
+high, whereas the specification says that every reset is held inactive in the
+shift mode. Until the RTL or the specification changes, ``make scan-sim``
+fails on this second pass, and ``SCAN_RESETS=released`` runs the first alone.
+
+The swapped copy fails as it should, with 1,722 wrong bits on each of chains 2
+and 5 and none on the others.
 
 Not covered
 -----------
@@ -215,5 +427,12 @@ Not covered
 - An error event and a write of 1 to its STATUS bit in the same cycle.
 - A table write while the engine reads the same word.
 - A frame with a late error and no missing error that ends at 1,081 lines.
-- Wrapping of the FRAMES counters at 65,535.
+- Wrapping of the FRAMES counters at 65,535, and more than 127 skipped sets.
 - Blanking shorter than the supported minimum.
+- A stream that could start in the clock in which the level unit starts.
+- Capture in the scan flip-flops (``scan_en`` low with ``scan_mode`` high).
+  Only the shift is simulated.
+- The shift with the reset pins low, which fails as described under "Netlist
+  simulations".
+- The testbench runs on the synthesized and routed netlists, which the
+  sign-off's gate-level check covers and which were not run for this page.

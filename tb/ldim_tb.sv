@@ -198,10 +198,17 @@ module ldim_tb;
     return int'(value);
   endfunction
 
-  function automatic bit [31:0] curve_word(int segment, bit identity);
+  localparam int CURVE_GAMMA = 0;
+  localparam int CURVE_IDENTITY = 1;
+  localparam int CURVE_SPLIT = 2;
+
+  // the split curve alternates between a low flat segment and one that overflows past 65535, so that
+  // neighbouring grid samples differ widely and every pixel between them sees another gain
+  function automatic bit [31:0] curve_word(int segment, int kind);
     int base;
     int slope;
-    if (identity) return {16'd256, 16'(segment * 256)};
+    if (kind == CURVE_IDENTITY) return {16'd256, 16'(segment * 256)};
+    if (kind == CURVE_SPLIT) return segment % 2 ? {16'hFFFF, 16'hFFF0} : {16'd0, 16'd440};
     base = gamma_value(segment * 256);
     slope = gamma_value(segment * 256 + 256) - base;
     return {16'(slope), 16'(base)};
@@ -642,10 +649,10 @@ module ldim_tb;
     check_register(REG_ROW_CYCLES);
   endtask
 
-  task automatic load_tables(bit identity_curve = 1'b0);
+  task automatic load_tables(int curve = CURVE_GAMMA);
     for (int t = 0; t < 3; t++)
       for (int a = 0; a < 512; a++) reg_write(COEF_BASE + 12'(t * 512 + a), coefficient_word(t, a), 1'b1);
-    for (int s = 0; s < 256; s++) reg_write(CURVE_BASE + 12'(s), curve_word(s, identity_curve), s < 255);
+    for (int s = 0; s < 256; s++) reg_write(CURVE_BASE + 12'(s), curve_word(s, curve), s < 255);
   endtask
 
   task automatic configure(bit [31:0] blend = 32'h0000_00A0, bit [31:0] spatial = 32'h0010_1C50,
@@ -897,13 +904,17 @@ module ldim_tb;
     ready_mode = READY_HIGH;
     video_idle(64);
     video_frame(0);
-    video_frame(1, 60, LEADING_BLANK, 5, 958, 15, 964);
+    video_frame(1, 60, LEADING_BLANK, 5, 958, 15, 1030);
     video_frame(2, 0, 23000);
     video_frame(3, 3050);
     video_frame(4, 40);
     power_on();
-    load_tables();
-    configure(.temporal(32'h100));
+
+    // strong spatial weights and a small shift saturate the filter and the engine, the split curve
+    // overflows, and the high gain limit with a low knee drives the soft clip near its widest input
+    load_tables(CURVE_SPLIT);
+    configure(.spatial(32'h0030_60C0), .temporal(32'h100), .spread(32'd10), .gain_max(32'hFFFF),
+              .clip(32'h00FF_0040));
     enable(1);
     wait_video(0, 1000);
     ready_mode = READY_LOW;
@@ -1003,10 +1014,16 @@ module ldim_tb;
     for (int a = 0; a < 1792; a += 61) check_register(CURVE_BASE + 12'(a));
     check_status(0);
 
-    // pixel domain
+    // pixel domain, once long and once for two clocks in mid-line, shorter than the pixel pipeline
     wait_video(1, 100);
     pixel_reset(37);
     wait_video(1, 110);
+    check_state();
+    check_status(0);
+    wait_video(1, 112);
+    while (!(phase == PHASE_ACTIVE && phase_count > 100 && phase_count < 800)) @(negedge pix_clk);
+    pixel_reset(2);
+    wait_video(1, 120);
     check_state();
     check_status(0);
 
@@ -1015,7 +1032,7 @@ module ldim_tb;
     check_state();
     check_status(0);
     if (model.context_main.grid_valid) fail("model: grid valid in the frame after the resets");
-    load_tables(1'b1);
+    load_tables(CURVE_IDENTITY);
     configure(.blend(32'hFF), .temporal(32'h1FF), .level_min(32'h400), .spread(32'd13),
               .gain_max(32'h1800), .clip(32'h0080_0380));
     enable(1);

@@ -58,8 +58,10 @@ module ldim_reset_tb;
     end
   end
 
+  // scan_out is left out: in the netlist it carries the last flop of a chain, which may be a data
+  // register without a reset
   always @(posedge led_clk) begin
-    if (checking && $isunknown({led_valid, scan_out})) begin
+    if (checking && $isunknown(led_valid)) begin
       unknown++;
       $error("unknown link output at %0t: valid %b", $time, led_valid);
     end
