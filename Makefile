@@ -83,3 +83,9 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/ldim.toml --out $(BUILD)/signoff || status=1; \
 	exit $$status
+
+# the chains of the placed design, as CI sees them
+.PHONY: check-scan-placed
+check-scan-placed: $(PLACE_STAMP)
+	DEF=$(FLOW_DIR)/placed.def MACRO_LEFS="$(MACRO_LEFS)" $(PNR_RUN) scripts/check_scan.tcl > $(FLOW_DIR)/check_scan_placed.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)|^scan check" $(FLOW_DIR)/check_scan_placed.log; exit $$status

@@ -21,8 +21,11 @@ step() {
     fi
 }
 
-step function signoff run signoff/ldim.toml --only lock,design,bench,mutants --out build/signoff-function
+step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 step flow scripts/ci_flow.sh
+step scan-check make --no-print-directory check-scan-placed
+step scan-sim make --no-print-directory scan-sim SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
+step scan-sim-case make --no-print-directory scan-sim-case SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
 step reset-sim make --no-print-directory reset-sim
 step reset-sim-case make --no-print-directory reset-sim-case
 
