@@ -571,6 +571,14 @@ planned size is corrected to about 21,500 cells before scan. The lane count
 stays at six. The pixel path (9,036 cells) and the light-spread engine (6,289)
 are the largest units.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d16ccc5, after the first full pass to a routed
+layout. The last change before the freeze masks the reset synchronizers' own
+reset with ``scan_mode``, which the scan shift simulation called for. A later
+RTL change needs a reason from a report, a review or a failing test.
+
 Verification figures
 --------------------
 
