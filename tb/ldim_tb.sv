@@ -978,7 +978,9 @@ module ldim_tb;
     video_frame(0);
     video_frame(1, 160);
     video_frame(2);
-    video_frame(3, 40);
+    video_frame(3);
+    video_frame(4);
+    video_frame(5, 40);
     power_on();
     load_tables();
     configure(.blend(32'h60), .spread(32'd11));
@@ -1042,6 +1044,21 @@ module ldim_tb;
     expect_link_idle("after enable was set again");
     if (model.first_runs != 2) fail($sformatf("%0d first level runs, expected 2", model.first_runs));
     if (!model.context_main.grid_valid) fail("model: no compensation in the frame after the measured frame");
+
+    // a pixel reset alone while compensating with programmed settings: the settings in the registers,
+    // not their reset values, must be in force once the levels are measured again
+    wait_video(3, 300);
+    pixel_reset(37);
+    wait_video(4, 20);
+    check_state();
+    check_status(0);
+    if (model.context_main.grid_valid) fail("model: grid valid in the frame after a pixel reset");
+    wait_video(5, 20);
+    check_state();
+    check_status(0);
+    if (model.first_runs != 3) fail($sformatf("%0d first level runs, expected 3", model.first_runs));
+    if (!model.context_main.grid_valid) fail("model: no compensation after the pixel reset");
+    if (model.taken.gain_max != 32'h1800) fail("model: the programmed gain_max is not in force after the pixel reset");
   endtask
 
   // every register and table word, back-to-back transfers, write-one-to-clear
@@ -1169,7 +1186,7 @@ module ldim_tb;
     limit = 80ms;
     if ($value$plusargs("test=%s", name)) begin
       if (name == "workload") limit = 60ms;
-      if (name == "resets") limit = 45ms;
+      if (name == "resets") limit = 90ms;
       if (name == "register_port") limit = 2ms;
     end
     #(limit);
