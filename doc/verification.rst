@@ -121,12 +121,16 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        the FIFO full, and ``led_ready`` high at the release; ``cfg_rst_n`` with
        a register read held across the release; ``pix_rst_n`` for 37 clocks with
        the video running, and again for two clocks in mid-line. Then ``enable``
-       is set again with other settings and the identity curve.
+       is set again with other settings and the identity curve, and
+       ``pix_rst_n`` is pulsed alone once more while those settings compensate.
      - The set resent from zone 0 after the link reset. Registers at reset values
        and tables kept after the register reset. Unity gain and a silent link
        until the frame after the first measured frame, FRAMES and ROW_CYCLES 0,
        a first level run without the temporal term, and no STATUS bit from any
        reset. No pixel from before the short pixel reset appears after it.
+       After the last pixel reset the frame that follows the next measured
+       frame is compensated with the settings in the registers, not their reset
+       values.
      - "Start-up and reset", R4, R5, S1, S2
    * - ``register_port``
      - Every register and eight unused addresses read at reset, then written
@@ -220,6 +224,10 @@ and mutation testing allow for.
      - 10.25 M
      - 24.9 s
 
+The ``resets`` run later gained two frames (about 2.2 M cycles) for the pixel
+reset with programmed settings. Alone and on a loaded machine it then took
+12.4 s of CPU time.
+
 Coverage and mutants
 --------------------
 
@@ -239,11 +247,15 @@ coverage.
      - 98.5% (524 of 532)
      - 90%
    * - Mutants over all modules
-     - 28 of 30 caught (2 proved equivalent, 2 set aside)
+     - 27 of 30 caught
      - 26
    * - Mutants in control logic
-     - 17 of 20 caught (1 proved equivalent, 2 set aside)
+     - 16 of 20 caught
      - 14
+
+The mutant figures are those of the run ``--only design,bench,coverage,mutants``
+at commit c7393db, after the reset synchronizers' change moved the draw. The
+run before that change caught 28 of 30 and 17 of 20.
 
 Before the split curve, the saturating settings, the 1,030-clock line and the
 short pixel reset were added, the figures were 97.7% of branches, 25 of 30 and
@@ -286,6 +298,10 @@ The mutants that survive are these.
    * - ROW_CYCLES bit 3 stuck at 0 in the status copy (``ldim_status_sync.sv``
        line 66)
      - every grid row takes exactly 5,428 clocks, whose bit 3 is 0
+   * - ``synced`` of ``u_pix_reset_in_led`` stuck at 1, and ``stage`` of
+       ``u_cfg_reset_sync`` stuck at 1 (``ldim_reset_sync.sv`` line 15)
+     - the reset is then released one or two clocks early, which no port shows
+       while the other stages of the domain still hold their reset
    * - ``~pix_reset_n`` inverted in the enable of the engine's clock gate
        (``ldim.sv`` line 348)
      - the engine then runs on every clock after reset and stops during it,
@@ -407,16 +423,13 @@ latches) gave the results below.
 With the reset pins high every chain passes, with 2,477 or 2,478 bits checked
 on each and none wrong or unknown. The reset netlist simulation passes.
 
-With the reset pins low, chains 1, 5 and 6 put out known bits from the first
-shift and then 0 throughout. They hold the ten flip-flops of the five reset
-synchronizers (``u_pix_reset_sync``, ``u_cfg_reset_sync``,
-``u_led_reset_sync``, ``u_led_reset_in_pix`` and ``u_pix_reset_in_led``), and
-``ldim_reset_sync`` resets ``stage`` and ``synced`` directly from
-``rst_in_n``. ``scan_mode`` forces only its output. The chains therefore shift
-only while the tester holds ``pix_rst_n``, ``cfg_rst_n`` and ``led_rst_n``
-high, whereas the specification says that every reset is held inactive in the
-shift mode. Until the RTL or the specification changes, ``make scan-sim``
-fails on this second pass, and ``SCAN_RESETS=released`` runs the first alone.
+With the reset pins low, chains 1, 5 and 6 first put out 0 throughout. They
+hold the ten flip-flops of the five reset synchronizers, and
+``ldim_reset_sync`` reset ``stage`` and ``synced`` directly from ``rst_in_n``,
+while ``scan_mode`` forced only its output. The specification holds every
+reset inactive in the shift mode, so the RTL was changed (commit d16ccc5) to
+mask the synchronizer's own reset with ``scan_mode``. Every chain then passes
+with the reset pins low too. CI runs both passes on the placed netlist.
 
 The swapped copy fails as it should, with 1,722 wrong bits on each of chains 2
 and 5 and none on the others.
