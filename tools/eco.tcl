@@ -9,12 +9,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_mode func
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# wires are extracted with the kit's maximum RC and via resistances, as sign-off reads the slow corner.
+# The platform's rules read the long table-write nets a third lighter, which left them over the slew limit.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set max_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # slew, capacitance, setup and hold on extracted wires, both modes at both corners
-# Setup aims 0.25 ns past zero, and slew and capacitance keep a third in hand, because sign-off
-# extracts with the kit's maximum RC, which read the worst paths 0.23 ns slower than the flow's rules.
+# Setup aims 0.25 ns past zero, and slew and capacitance keep a third in hand.
 remove_fillers
 repair_routed_timing -setup_margin 0.25 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -extract_args "-ext_model_file $::env(RCX_RULES)" -design_args "-slew_margin 35 -cap_margin 35"
+    -extract_args "-ext_model_file $max_rules" -design_args "-slew_margin 35 -cap_margin 35"
+
+# a second pass takes the pins that the first left over its limits, once its undone rounds stop it short
+repair_routed_timing -setup_margin 0.25 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -extract_args "-ext_model_file $max_rules" -design_args "-slew_margin 35 -cap_margin 35"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
