@@ -4,6 +4,8 @@ attach_sram_clocks
 set ::clock_tree_built 1
 source $::env(LDIM_ROOT)/flow/modes.tcl
 estimate_parasitics -placement
+source $::env(LDIM_ROOT)/flow/leaf_split.tcl
+source $::env(LDIM_ROOT)/flow/scan_balance.tcl
 
 repair_timing_helper
 detailed_placement

@@ -21,10 +21,13 @@ set width_2k [expr {[$master_2k getWidth] / double($dbu)}]
 set height_2k [expr {[$master_2k getHeight] / double($dbu)}]
 set width_1k [expr {[$master_1k getWidth] / double($dbu)}]
 
-# the halo keeps rows out of the strip between a macro and the core edge and out of the side gaps,
-# because both carry the macros' side pins and rows there would be too short for taps.
+# the halo keeps rows out of the strip between a macro and the core edge, where they would be too short
+# for taps. Facing another macro it is 10 um on the east and west faces, so that a row about 20 um wide
+# runs down each 40 um gap and the buses through the gap can be buffered halfway.
 set halo 20.0
+set side_halo 10.0
 set gap 40.0
+set row_min_width 15.0
 
 # the die margin, on every face of the L, is a whole number of sites and rows
 set margin_x [expr {11 * 0.46}]
@@ -51,29 +54,46 @@ proc outline {left bottom right top notch_x notch_y} {
     return [list $left $bottom $right $bottom $right $notch_y $notch_x $notch_y $notch_x $top $left $top]
 }
 
-# row area outside the macro halos
-proc free_rows {block halo} {
+# row area outside the macro halos, in pieces as the tap step cuts them
+proc free_rows {block halo_x halo_y min_width} {
     set dbu [$block getDefUnits]
-    set margin [expr {round($halo * $dbu)}]
+    set margin_x [expr {round($halo_x * $dbu)}]
+    set margin_y [expr {round($halo_y * $dbu)}]
     set keepouts {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set macro [$inst getBBox]
-            lappend keepouts [list [expr {[$macro xMin] - $margin}] [expr {[$macro yMin] - $margin}] \
-                [expr {[$macro xMax] + $margin}] [expr {[$macro yMax] + $margin}]]
+            lappend keepouts [list [expr {[$macro xMin] - $margin_x}] [expr {[$macro yMin] - $margin_y}] \
+                [expr {[$macro xMax] + $margin_x}] [expr {[$macro yMax] + $margin_y}]]
         }
     }
     set area 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set length [$box dx]
+        set pieces [list [list [$box xMin] [$box xMax]]]
         foreach keepout $keepouts {
             lassign $keepout x0 y0 x1 y1
-            if {[$box yMax] > $y0 && [$box yMin] < $y1} {
-                set length [expr {$length - max(0, min([$box xMax], $x1) - max([$box xMin], $x0))}]
+            if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
+                continue
+            }
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece left right
+                if {$x0 > $left} {
+                    lappend cut [list $left [expr {min($right, $x0)}]]
+                }
+                if {$x1 < $right} {
+                    lappend cut [list [expr {max($left, $x1)}] $right]
+                }
+            }
+            set pieces $cut
+        }
+        foreach piece $pieces {
+            set length [expr {[lindex $piece 1] - [lindex $piece 0]}]
+            if {$length >= $min_width * $dbu} {
+                set area [expr {$area + double($length) * [$box dy] / ($dbu * $dbu)}]
             }
         }
-        set area [expr {$area + double($length) * [$box dy] / ($dbu * $dbu)}]
     }
     return $area
 }
@@ -116,7 +136,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         place_macro -macro_name $name -location [list $x [expr {$margin_y + $y}]] -orientation $orientation -exact
     }
 
-    set row_area [free_rows $block $halo]
+    set row_area [free_rows $block $side_halo $halo $row_min_width]
     puts [format "outline pass %d: channels A and B %.1f um, rows %.0f um2 for %.0f um2" $pass $channel_ab $row_area $row_target]
     if {abs($row_area - $row_target) < 0.01 * $row_target || $pass == 4} {
         break

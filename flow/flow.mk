@@ -74,7 +74,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/floorplan.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $@
 
-PLACE_KEY := $(call content_key,flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
+PLACE_KEY := $(call content_key,flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
 PLACE_STAMP = $(FLOW_DIR)/place.$(PLACE_KEY)
 
 .PHONY: place
@@ -87,7 +87,7 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	touch $@
 
 # clock trees, and repair on the built trees
-CTS_KEY := $(call content_key,flow/cts_setup.tcl flow/sram_clocks.tcl flow/scan_clock.tcl flow/cts_repair.tcl \
+CTS_KEY := $(call content_key,flow/cts_setup.tcl flow/sram_clocks.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/leaf_split.tcl flow/scan_balance.tcl \
     flow/modes.tcl $(PLACE_STAMP))
 CTS_STAMP = $(FLOW_DIR)/cts.$(CTS_KEY)
 
@@ -236,3 +236,29 @@ check-layout-cases: $(FINISH_STAMP)
 image: $(FINISH_STAMP)
 	DEF=$(FINAL_DIR)/ldim.def MACRO_LEFS="$(MACRO_LEFS)" IMAGE=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
+
+# views for chip integration: GDS, abstract, netlist, parasitics, constraints and a timing model a corner
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) DATABASE=$(RESULTS)/6_final.odb
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+HANDOFF_CORNERS = ss:sky130_fd_sc_hd__ss_100C_1v60:max tt:sky130_fd_sc_hd__tt_025C_1v80:nom \
+    ff:sky130_fd_sc_hd__ff_n40C_1v95:min
+
+.PHONY: handoff
+handoff: $(FINISH_STAMP)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/ldim.gds $(HANDOFF_DIR)/ldim.gds
+	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views.log; false)
+	for mode in func shift; do \
+	    $(HANDOFF_ENV) MODE=$$mode CORNER_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(PNR_RUN) flow/handoff_sdc.tcl \
+	        > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
+	done
+	grep -v "^set_driving_cell" constraints/ldim_func.sdc > $(HANDOFF_DIR)/model.sdc
+	for entry in $(HANDOFF_CORNERS); do \
+	    corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%%:*}; rc=$${rest#*:}; \
+	    $(HANDOFF_ENV) CORNER=$$corner RC_CORNER=$$rc MODEL_SDC=$(abspath $(HANDOFF_DIR))/model.sdc \
+	        CORNER_LIBS="$(CELL_LIB_DIR)/$$lib.lib $(MACRO_LIBS)" $(PNR_RUN) flow/handoff_model.tcl \
+	        > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$$corner.log; exit 1; }; \
+	done
+	ls $(HANDOFF_DIR)

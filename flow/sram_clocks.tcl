@@ -52,7 +52,8 @@ proc attach_sram_clocks {} {
                     }
                     continue
                 }
-                if {[regexp {__(clk)?(buf|inv|sdlclkp|dlclkp)} [[$inst getMaster] getName]]} {
+                # the walk keeps to the root's own clock, since a leaf behind a clock gate carries a gated one
+                if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend queue [$output getNet]

@@ -40,6 +40,9 @@ set utilization_tolerance 3.0
 set repair_allowance 10.0
 set edge_clearance 20.0
 set macro_gap 40.0
+# keep-out beside a macro where it faces another one; rows narrower than the shortest piece are dropped
+set side_halo 10.0
+set row_min_width 15.0
 set orientations {
     u_level_ram0.u_sram MX u_level_ram1.u_sram MX
     u_coef_ram0.u_sram R0 u_coef_ram1.u_sram R0 u_coef_ram2.u_sram R0
@@ -108,6 +111,23 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
     }
 }
 
+# halos: the side halo between macros, and the whole strip out to a core edge nearer than a row piece
+set core_left [expr {[$core xMin] / $dbu}]
+set core_right [expr {[$core xMax] / $dbu}]
+set halos {}
+foreach macro $macros {
+    lassign $macro - - x0 y0 x1 y1
+    set left [expr {$x0 - $side_halo}]
+    if {$left - $core_left < $row_min_width} {
+        set left $core_left
+    }
+    set right [expr {$x1 + $side_halo}]
+    if {$core_right - $right < $row_min_width} {
+        set right $core_right
+    }
+    lappend halos [list $left [expr {$y0 - $edge_clearance}] $right [expr {$y1 + $edge_clearance}]]
+}
+
 # standard cells: none in a halo, and the area over the rows
 set cell_area 0.0
 set in_halo 0
@@ -120,9 +140,9 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    foreach macro $macros {
-        lassign $macro - - x0 y0 x1 y1
-        if {$x > $x0 - $edge_clearance && $x < $x1 + $edge_clearance && $y > $y0 - $edge_clearance && $y < $y1 + $edge_clearance} {
+    foreach halo $halos {
+        lassign $halo x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
             incr in_halo
         }
     }

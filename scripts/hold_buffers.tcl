@@ -10,20 +10,14 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set hold_limit 8.0
-set halo 20.0
 
 # standard cells with scan flops and taps, fill left out; hold repair names its cells holdN
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
-set keepouts {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        set box [$inst getBBox]
-        set margin [expr {round($halo * $dbu)}]
-        lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         continue
     }
     if {[regexp {__(fill|decap)} [$master getName]]} {
@@ -37,18 +31,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# rows outside the macro halos
+# rows outside the macro halos, where the tap step left them
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set length [$box dx]
-    foreach keepout $keepouts {
-        lassign $keepout x0 y0 x1 y1
-        if {[$box yMax] > $y0 && [$box yMin] < $y1} {
-            set length [expr {$length - max(0, min([$box xMax], $x1) - max([$box xMin], $x0))}]
-        }
-    }
-    set row_area [expr {$row_area + double($length) * [$box dy] / ($dbu * $dbu)}]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]

@@ -1,0 +1,2 @@
+source $::env(LDIM_ROOT)/flow/sram_capture.tcl
+source $::env(LDIM_ROOT)/flow/scan_stitch.tcl
