@@ -62,3 +62,20 @@ output_ns = [0.0, 6.0]
 [[timing.macro_pin]]
 name = ["u_*_ram*.u_sram/addr0*", "u_*_ram*.u_sram/addr1*", "u_*_ram*.u_sram/wmask0*"]
 reason = "the SRAM views limit these pins to 40 ps, which no sky130 cell meets at ss; a buffer at each pin holds them to the 0.15 ns of the flow's run-time view"
+
+# crossings between the three functional clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge", "u_level_fifo.write_pointer", "u_level_fifo.read_pointer"]
+reason = "the requests and acknowledges of the two four-phase handshakes and the FIFO's Gray pointers, each through a two-stage ldim_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.holding", "u_status_sync.status_holding", "u_status_sync.errors_holding", "u_level_fifo.entries"]
+reason = "held words, taken only after the synchronized request of their handshake, or for the FIFO the synchronized write pointer, shows them stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "cfg_rst_n", "led_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through ldim_reset_sync in each domain that the reset clears"
