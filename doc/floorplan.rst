@@ -32,14 +32,15 @@ and the macro sizes, and is measured again after the macros are placed.
      - 60 um
      - statistics writes, curve lookup and grid writes below; driver link above
    * - Channels A and B
-     - 61.7 um
-     - the rest of the row area for 45% utilization, split evenly
+     - 60 um
+     - the rest of the row area for 45% utilization, split evenly, but at
+       least 60 um
    * - Register-file column
      - 60 um
      - at the inner corner of the L, beside the notch faces
    * - Utilization at the floorplan
-     - 45.2%
-     - 275,175 um2 of cells with scan flip-flops and taps over 635,349 um2 of rows
+     - 43.9%
+     - cells with scan flip-flops and taps over 654,440 um2 of rows
 
 Utilization is standard-cell area, scan flip-flops and taps included, over the
 row area outside the macro halos. Channels A and B are first computed from the
@@ -52,7 +53,14 @@ Macros
 
 Each macro stands 20 um inside the core edge with its halo over that strip,
 and adjacent macros stand 40 um apart, because the macros have pins on all four
-faces. The curve SRAM, which is narrower, is centred in the middle column.
+faces. The halo is 20 um above and below each macro and towards the core edge,
+and 10 um on a face that looks at another macro, so a row about 20 um wide runs
+down each gap between macros and buffers can stand there. Row pieces under
+15 um are dropped, because they would get no tap. With those rows the channels
+A and B stop at their 60 um minimum and the floorplan starts at 43.9%. The
+curve SRAM, which is narrower, is centred in the middle column. Each SRAM
+read-data register is moved to the row in front of its pin after global
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +108,9 @@ shift mode, and each has its own tree. The coefficient and curve SRAMs have
 ``clk0`` on the ``cfg_clk`` tree and ``clk1`` on the ``pix_clk`` tree. The level
 unit and the light-spread engine hang on clock gates of the ``pix_clk`` tree.
 The trees are built with the SRAM clock pins as sinks and each SRAM clock pin
-has its own buffer. In shift mode the three trees behind the muxes are balanced
+has its own buffer, hung ahead of the nearest ungated leaf of its tree. The
+trunks are built from inverters, because at ss every buffer stage takes 0.4 to
+0.5 ns, and slow leaves are split in two by location. In shift mode the three trees behind the muxes are balanced
 to within 0.5 ns, because the scan flip-flops time the functional crossings
 between trees on ``scan_clk``.
 

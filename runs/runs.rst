@@ -91,3 +91,21 @@ this file give the cause and fix of each.
      - 0
      - 344,552
      - ``07_routed_repair``
+   * - rows in the gaps, inverter trunks, RTL before the freeze
+     - GDS
+     - +0.435
+     - 0
+     - +0.037
+     - 
+     - 0
+     - 
+     - ``08_gap_rows_and_trees``
+   * - whole sign-off, frozen RTL
+     - GDS, whole sign-off
+     - +0.583
+     - 0
+     - +0.082
+     - 8.0% of the die at global route
+     - 0
+     - 346,097
+     - ``09_whole_signoff``
