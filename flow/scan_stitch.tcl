@@ -121,10 +121,49 @@ foreach bterm [$::scan_block getBTerms] {
     }
 }
 
+# a synchronizer's first stage may feed only its second stage, so the chain takes the second stage
+# straight after the first: the pair is one step of the tour, led by the first stage
+set entry_of [dict create]
+foreach flop $flops {
+    dict set entry_of [[lindex $flop 0] getName] $flop
+}
+set ::second_of [dict create]
+set seconds [dict create]
+foreach flop $flops {
+    set inst [lindex $flop 0]
+    if {![first_stage $inst]} {
+        continue
+    }
+    set partner ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $entry_of [$load getName]]} {
+            set partner [dict get $entry_of [$load getName]]
+        }
+    }
+    if {$partner eq "" || [lindex $partner 1] ne [lindex $flop 1]} {
+        error "scan_stitch: no second stage on the same tree after [$inst getName]"
+    }
+    dict set ::second_of [$inst getName] $partner
+    dict set seconds [[lindex $partner 0] getName] 1
+}
+puts "scan stitch: [dict size $::second_of] synchronizer pairs kept together"
+
+proc with_partner {flop} {
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $::second_of $name]} {
+        return [list $flop [dict get $::second_of $name]]
+    }
+    return [list $flop]
+}
+
 # chain ends: the pix_clk flops nearest the south edge, two a chain from west to east
 set ends {}
 set others {}
 foreach flop [lsort -real -index 3 $flops] {
+    if {[dict exists $seconds [[lindex $flop 0] getName]]} {
+        continue
+    }
     if {[llength $ends] < 2 * $chain_count && [lindex $flop 1] eq "pix" && ![first_stage [lindex $flop 0]]} {
         lappend ends $flop
     } else {
@@ -186,14 +225,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set runs(led) {}
     foreach flop $piece {
         if {[lindex $flop 1] ne "pix"} {
-            lappend runs([lindex $flop 1]) $flop
+            lappend runs([lindex $flop 1]) {*}[with_partner $flop]
         }
     }
     set order [list $start]
     foreach flop $piece {
         set tree [lindex $flop 1]
         if {$tree eq "pix"} {
-            lappend order $flop
+            lappend order {*}[with_partner $flop]
         } elseif {[llength $runs($tree)]} {
             lappend order {*}$runs($tree)
             set runs($tree) {}
