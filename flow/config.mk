@@ -34,7 +34,10 @@ export IO_CONSTRAINTS = $(LDIM_ROOT)/flow/pins.tcl
 export TAPCELL_TCL = $(LDIM_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(LDIM_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(LDIM_ROOT)/flow/sram_supply.tcl
-export MACRO_PLACE_HALO = 20 20
+# the rows already stop at the macro halos (flow/tapcell.tcl). A halo here would only add soft
+# blockages, which took in whole channels between macros and the core edge and packed the cells
+# into the rest of the rows at 79% (7,202 tracks of overflow at global route).
+export MACRO_PLACE_HALO = 0 0
 
 # routing layers
 export MIN_ROUTING_LAYER = met1

@@ -22,10 +22,10 @@ set height_2k [expr {[$master_2k getHeight] / double($dbu)}]
 set width_1k [expr {[$master_1k getWidth] / double($dbu)}]
 
 # the halo keeps rows out of the strip between a macro and the core edge, where they would be too short
-# for taps. Facing another macro it is 10 um on the east and west faces, so that a row about 20 um wide
-# runs down each 40 um gap and the buses through the gap can be buffered halfway.
+# for taps. Facing another macro it is 20 um on the east and west faces too, so the 40 um gaps hold no
+# rows and keep all their tracks for the wires between channels A and B.
 set halo 20.0
-set side_halo 10.0
+set side_halo 20.0
 set gap 40.0
 set row_min_width 15.0
 

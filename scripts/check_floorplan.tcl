@@ -41,7 +41,7 @@ set repair_allowance 10.0
 set edge_clearance 20.0
 set macro_gap 40.0
 # keep-out beside a macro where it faces another one; rows narrower than the shortest piece are dropped
-set side_halo 10.0
+set side_halo 20.0
 set row_min_width 15.0
 set orientations {
     u_level_ram0.u_sram MX u_level_ram1.u_sram MX
