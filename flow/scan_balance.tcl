@@ -41,9 +41,13 @@ proc driving_inverter {net} {
 set block [ord::get_db_block]
 
 # scan_clk reaches the pix_clk mux without the leaf buffer that the tree builder put before it
+# (when the port drives the mux directly, there is nothing to take off)
 set pix_input [[$block findInst u_pix_clock_mux.u_mux] findITerm A1]
-set branch [[[$pix_input getNet] getFirstOutput] getInst]
-if {[string match *clkbuf* [[$branch getMaster] getName]] && [llength [[$pix_input getNet] getITerms]] == 2} {
+set branch [[$pix_input getNet] getFirstOutput]
+if {$branch ne "NULL"} {
+    set branch [$branch getInst]
+}
+if {$branch ne "NULL" && [string match *clkbuf* [[$branch getMaster] getName]] && [llength [[$pix_input getNet] getITerms]] == 2} {
     set net [$pix_input getNet]
     $pix_input disconnect
     $pix_input connect [[$branch findITerm A] getNet]
@@ -62,7 +66,11 @@ foreach name {u_cfg_clock_mux.u_mux u_led_clock_mux.u_mux} {
         if {$mean - $pix_mean < 0.1} {
             break
         }
-        set leaf [[[[$mux findITerm A1] getNet] getFirstOutput] getInst]
+        set leaf [[[$mux findITerm A1] getNet] getFirstOutput]
+        if {$leaf eq "NULL"} {
+            break
+        }
+        set leaf [$leaf getInst]
         set first [driving_inverter [[$leaf findITerm A] getNet]]
         if {$first eq ""} {
             break

@@ -134,15 +134,32 @@ foreach flop $flops {
     if {![first_stage $inst]} {
         continue
     }
+    # the second stage's D, through any buffers or inverter pairs that placement put on the way
     set partner ""
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $entry_of [$load getName]]} {
-            set partner [dict get $entry_of [$load getName]]
+    set queue [list [[$inst findITerm Q] getNet]]
+    while {[llength $queue] && $partner eq ""} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "D" && [dict exists $entry_of [$load getName]]} {
+                set partner [dict get $entry_of [$load getName]]
+            } elseif {[regexp {__(clk)?(buf|inv|dlygate|dlymetal)} [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
         }
     }
-    if {$partner eq "" || [lindex $partner 1] ne [lindex $flop 1]} {
-        error "scan_stitch: no second stage on the same tree after [$inst getName]"
+    if {$partner eq ""} {
+        error "scan_stitch: no second stage after [$inst getName]"
+    }
+    if {[lindex $partner 1] ne [lindex $flop 1]} {
+        error "scan_stitch: [$inst getName] and its second stage [[lindex $partner 0] getName] are on different trees"
     }
     dict set ::second_of [$inst getName] $partner
     dict set seconds [[lindex $partner 0] getName] 1
