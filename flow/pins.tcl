@@ -16,14 +16,16 @@ set notch_x [expr {$notch_x / double($dbu)}]
 set notch_y [expr {$notch_y / double($dbu)}]
 
 # video in on the west edge, video out on the east edge below the notch
-set_io_pin_constraint -region left:* -pin_names [get_ports {vin_* pix_clk pix_rst_n}]
+# The scan clock enters beside pix_clk, next to the three root clock muxes, so that shift mode adds
+# no long wire ahead of the muxes to the trees' insertion delay.
+set_io_pin_constraint -region left:* -pin_names [get_ports {vin_* pix_clk pix_rst_n scan_clk}]
 set_io_pin_constraint -region right:20-[expr {$notch_y - 20}] -pin_names [get_ports vout_*]
 
 # driver link on the north edge above the level SRAMs
 set_io_pin_constraint -region top:20-[expr {$notch_x - 20}] -pin_names [get_ports {led_*}]
 
-# test on the south edge
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_*}]
+# the other test pins on the south edge
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_en scan_mode scan_in* scan_out*}]
 
 # the register port faces the MCU subsystem in the notch. The pin placer takes only the outer edges,
 # so these pins are placed by hand, inputs on the west face of the notch and outputs on its south face.

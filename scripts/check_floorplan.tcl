@@ -49,7 +49,7 @@ set orientations {
     u_stats_ram.u_sram R0 u_curve_ram.u_sram MX u_grid_ram.u_sram R0
 }
 set sides {
-    vin_* west pix_clk west pix_rst_n west
+    vin_* west pix_clk west pix_rst_n west scan_clk west
     vout_* east
     cfg_* notch
     led_* north
