@@ -74,7 +74,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/floorplan.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $@
 
-PLACE_KEY := $(call content_key,flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
+PLACE_KEY := $(call content_key,flow/global_place.tcl flow/sram_capture.tcl flow/input_buffers.tcl flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
 PLACE_STAMP = $(FLOW_DIR)/place.$(PLACE_KEY)
 
 .PHONY: place

@@ -1,2 +1,3 @@
 source $::env(LDIM_ROOT)/flow/sram_capture.tcl
+source $::env(LDIM_ROOT)/flow/input_buffers.tcl
 source $::env(LDIM_ROOT)/flow/scan_stitch.tcl
