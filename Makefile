@@ -81,8 +81,15 @@ signoff:
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run signoff/ldim.toml --out $(BUILD)/signoff || status=1; \
 	exit $$status
+
+# feed points of the IR-drop analysis, from the final DEF; the result is committed
+.PHONY: power-sources
+power-sources: $(FINISH_STAMP)
+	python3 scripts/power_sources.py $(FINAL_DIR)/ldim.def signoff/ldim.power.toml
+	git diff --exit-code --stat signoff/ldim.power.toml || (echo "signoff/ldim.power.toml changed with the layout: commit it"; false)
 
 # the chains of the placed design, as CI sees them
 .PHONY: check-scan-placed

@@ -1,4 +1,4 @@
-include = "signoff/ldim.limits.toml"
+include = ["signoff/ldim.limits.toml", "signoff/ldim.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -61,7 +61,7 @@ output_ns = [0.0, 6.0]
 
 [[timing.macro_pin]]
 name = ["u_*_ram*.u_sram/addr0*", "u_*_ram*.u_sram/addr1*", "u_*_ram*.u_sram/wmask0*"]
-reason = "the SRAM views limit these pins to 40 ps, which no sky130 cell meets at ss; a buffer at each pin holds them to the 0.15 ns of the flow's run-time view"
+reason = "the SRAM views limit these pins to 40 ps, which no sky130 cell meets at ss; they are held to the SDC's 0.75 ns, and the flow aims at 0.15 ns with a buffer near each pin"
 
 # crossings between the three functional clocks
 [[crossing]]
