@@ -3,8 +3,9 @@ Floorplan and clocking
 
 The block is an L, a rectangle whose north-east corner is left free for the MCU
 subsystem. Video enters on the west edge and leaves on the east edge, the
-register port faces the notch, the driver link is on the north edge and the
-test pins are on the south edge. Signals and supplies use met1 to met4, because
+register port faces the notch, the driver link is on the north edge, and the
+test pins are on the south edge except ``scan_clk``, which enters on the west
+edge beside ``pix_clk`` and the three root clock muxes. Signals and supplies use met1 to met4, because
 met5 belongs to the chip.
 
 Outline
@@ -32,15 +33,15 @@ and the macro sizes, and is measured again after the macros are placed.
      - 60 um
      - statistics writes, curve lookup and grid writes below; driver link above
    * - Channels A and B
-     - 60 um
+     - 62.4 um
      - the rest of the row area for 45% utilization, split evenly, but at
        least 60 um
    * - Register-file column
      - 60 um
      - at the inner corner of the L, beside the notch faces
    * - Utilization at the floorplan
-     - 43.9%
-     - cells with scan flip-flops and taps over 654,440 um2 of rows
+     - 45.1%
+     - cells with scan flip-flops and taps over 634,347 um2 of rows
 
 Utilization is standard-cell area, scan flip-flops and taps included, over the
 row area outside the macro halos. Channels A and B are first computed from the
@@ -53,14 +54,15 @@ Macros
 
 Each macro stands 20 um inside the core edge with its halo over that strip,
 and adjacent macros stand 40 um apart, because the macros have pins on all four
-faces. The halo is 20 um above and below each macro and towards the core edge,
-and 10 um on a face that looks at another macro, so a row about 20 um wide runs
-down each gap between macros and buffers can stand there. Row pieces under
-15 um are dropped, because they would get no tap. With those rows the channels
-A and B stop at their 60 um minimum and the floorplan starts at 43.9%. The
-curve SRAM, which is narrower, is centred in the middle column. Each SRAM
-read-data register is moved to the row in front of its pin after global
-placement.
+faces. The halo is 20 um on every face, so the 40 um gaps between macros hold
+no rows and keep all their tracks for the wires between channels A and B. Row
+pieces under 15 um are dropped, because they would get no tap. The macro
+placement step of the flow is given no halo: its own halos became soft
+blockages that took in whole channels beside the core edge, and placement then
+packed the cells into the other rows at 79% and global routing overflowed
+(``runs/10_channels_and_scan_pairs.rst``). The curve SRAM, which is narrower,
+is centred in the middle column. Each SRAM read-data register is moved to the
+row in front of its pin after global placement.
 
 .. list-table::
    :header-rows: 1
@@ -96,15 +98,21 @@ eight VSS met4 stubs and via3 arrays in the windows where the macro leaves met4
 free above its met3 rings, on the south and north faces. A run-time copy of each
 macro view opens only those windows, and keeps 0.3 um from the macro's own met4
 in its GDS. Met4 blockages in front of each macro face keep the core straps
-clear of the macro's side pins while the grid is built. The static IR drop is
-judged with feed points where the chip's met5 straps, assumed every 100 um,
-cross the met4 straps.
+clear of the macro's side pins while the grid is built. The rows and macros cut the
+met4 straps into segments of 60 to 90 um, one for each channel. The chip's met5
+straps are taken to run along every channel, so the static IR drop is judged
+with one feed point in the middle of each met4 strap segment.
+``scripts/power_sources.py`` writes these points from the final DEF into
+``signoff/ldim.power.toml`` (``make power-sources``).
 
 Clocks
 ------
 
 Each functional clock enters through a clock mux that selects ``scan_clk`` in
-shift mode, and each has its own tree. The coefficient and curve SRAMs have
+shift mode, and each has its own tree. Placement puts the three muxes at the
+west end of channel B, beside the ``pix_clk`` port, and ``scan_clk`` enters
+there too: from the south edge, its wire and two inverters had put 0.48 ns on
+every tree in shift and the insertion delay over 3.5 ns at ss. The coefficient and curve SRAMs have
 ``clk0`` on the ``cfg_clk`` tree and ``clk1`` on the ``pix_clk`` tree. The level
 unit and the light-spread engine hang on clock gates of the ``pix_clk`` tree.
 The trees are built with the SRAM clock pins as sinks and each SRAM clock pin
