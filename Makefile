@@ -72,6 +72,7 @@ scan-sim-case:
 
 # the level rebuilt from clean layout folders to GDS, the layout's own checks and the whole sign-off.
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the record of the main figures, for a commit.
 signoff:
 	rm -rf $(MACRO_DIR) $(SYNTH_DIR)/stamp.* $(SYNTH_DIR)/stages $(FINAL_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs \
 	    $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/cts.* \
@@ -80,9 +81,11 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim-netlist || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
-	signoff run signoff/ldim.toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/ldim.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # feed points of the IR-drop analysis, from the final DEF; the result is committed
