@@ -27,3 +27,4 @@ SCAN_SIM_RUN = $(SIM_EXE) sim --threads 4 -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospeci
 # layout: the tree builder's skew bound, and the repair of the routed design
 export CTS_SKEW_ARGS = -max_skew 0.25
 ECO_SCRIPT = tools/eco.tcl
+ECO_INPUTS = $(ECO_SCRIPT) tools/eco_slew.tcl
