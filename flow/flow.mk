@@ -128,7 +128,7 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	touch $@
 
 # timing and limits mended on the routed design
-ECO_KEY := $(call content_key,$(ECO_SCRIPT) $(ROUTE_STAMP))
+ECO_KEY := $(call content_key,$(ECO_INPUTS) $(ROUTE_STAMP))
 ECO_STAMP = $(FLOW_DIR)/eco.$(ECO_KEY)
 
 .PHONY: eco
