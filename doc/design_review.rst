@@ -37,8 +37,11 @@ of ``design.json`` and ``doc/verification.rst``.
      - The SRAM address and mask pins have a 40 ps slew limit that no sky130
        cell meets at ss, so about 22 pins a macro fail the electrical check.
      - serious
-     - A buffer at each pin, a maximum transition on those pins in the SDC, and
-       the pins listed under ``[[timing.macro_pin]]`` with the reason.
+     - The SDC's maximum transition of 0.75 ns on every pin, those pins
+       included, and the pins listed under ``[[timing.macro_pin]]`` with the
+       reason. The flow's run-time SRAM view limits them to 0.15 ns so that the
+       repairs buffer them; 16 pins in the macro gaps, 20 um or more from a
+       row, stay over that aim at up to 0.22 ns at ss.
      - ``signoff`` electrical and sdc on the routed layout.
    * - R4
      - No SRAM has defined contents after reset. The temporal filter and the

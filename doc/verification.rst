@@ -355,12 +355,13 @@ holds them, then with them held low, where ``scan_mode`` alone must keep every
 reset inactive.
 
 ``make scan-sim-case`` runs ``tests/cases/scan_sim_swapped_inputs.sh``, which
-swaps the inputs of chains 2 and 5 in a copy of the netlist. Both chains are 595
-flip-flops long, so only the data tells them apart, and the simulation must
-fail on both.
+swaps the inputs of chains 2 and 5 in a copy of the netlist. The swap keeps
+each chain's length, so only the data can show it, and the simulation must
+fail on both. On the placed netlist of CI at ba7e776 it gave 1,722 wrong bits
+on chain 2 and 1,724 on chain 5, and none on the others.
 
-The netlist written at 08:30 on 20 December (4,756 scan flip-flops, ten lockup
-latches) gave the results below.
+The routed netlist of commit ba7e776, rebuilt by ``make signoff`` (4,756
+scan flip-flops, 14 lockup latches), gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -372,67 +373,68 @@ latches) gave the results below.
      - Reset pins high
      - Reset pins low
    * - 0
-     - 594
-     - 594
-     - 0
+     - 600
+     - 600
+     - 2
      - pass
      - pass
    * - 1
-     - 594
-     - 594
-     - 2
+     - 592
+     - 592
+     - 0
      - pass
-     - fail
+     - pass
    * - 2
-     - 595
-     - 595
+     - 596
+     - 596
      - 2
      - pass
      - pass
    * - 3
-     - 594
-     - 594
-     - 2
-     - pass
-     - pass
-   * - 4
-     - 595
-     - 595
+     - 593
+     - 593
      - 0
      - pass
      - pass
+   * - 4
+     - 592
+     - 592
+     - 2
+     - pass
+     - pass
    * - 5
-     - 595
-     - 595
+     - 593
+     - 593
      - 2
      - pass
-     - fail
+     - pass
    * - 6
-     - 595
-     - 595
+     - 593
+     - 593
      - 2
      - pass
-     - fail
+     - pass
    * - 7
-     - 594
-     - 594
-     - 2
+     - 597
+     - 597
+     - 4
      - pass
      - pass
 
-With the reset pins high every chain passes, with 2,477 or 2,478 bits checked
-on each and none wrong or unknown. The reset netlist simulation passes.
+Every chain passes with the reset pins high and low, with 2,472 to 2,480 bits
+checked on each and none wrong or unknown. The reset simulation passes on the
+RTL and on the same netlist.
 
-With the reset pins low, chains 1, 5 and 6 first put out 0 throughout. They
-hold the ten flip-flops of the five reset synchronizers, and
-``ldim_reset_sync`` reset ``stage`` and ``synced`` directly from ``rst_in_n``,
-while ``scan_mode`` forced only its output. The specification holds every
-reset inactive in the shift mode, so the RTL was changed (commit d16ccc5) to
-mask the synchronizer's own reset with ``scan_mode``. Every chain then passes
-with the reset pins low too. CI runs both passes on the placed netlist.
+An earlier netlist (08:30 on 20 December) failed the shift with the reset pins
+low on the three chains that held the ten flip-flops of the five reset
+synchronizers: ``ldim_reset_sync`` reset ``stage`` and ``synced`` directly from
+``rst_in_n``, while ``scan_mode`` forced only its output. The specification
+holds every reset inactive in the shift mode, so the RTL was changed (commit
+d16ccc5) to mask the synchronizer's own reset with ``scan_mode``. CI runs both
+passes on the placed netlist.
 
-The swapped copy fails as it should, with 1,722 wrong bits on each of chains 2
-and 5 and none on the others.
+The swapped copy of that earlier netlist failed as it should, with 1,722 wrong
+bits on each of chains 2 and 5 and none on the others.
 
 Not covered
 -----------
@@ -445,7 +447,5 @@ Not covered
 - A stream that could start in the clock in which the level unit starts.
 - Capture in the scan flip-flops (``scan_en`` low with ``scan_mode`` high).
   Only the shift is simulated.
-- The shift with the reset pins low, which fails as described under "Netlist
-  simulations".
-- The testbench runs on the synthesized and routed netlists, which the
-  sign-off's gate-level check covers and which were not run for this page.
+- The testbench's own runs on the synthesized and routed netlists beyond the
+  sign-off's gate-level check, which passed on the layout of ba7e776.

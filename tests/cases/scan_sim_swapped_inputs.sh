@@ -9,7 +9,7 @@ copy=build/scan-case
 rm -rf $copy
 mkdir -p $copy
 
-# both chains are 595 flops long, so only the data can tell them apart
+# a swap keeps every chain's length, so only the data can show it
 sed -e 's/(\.A(scan_in\[2\])/(.A(swap_marker)/' \
     -e 's/(\.A(scan_in\[5\])/(.A(scan_in[2])/' \
     -e 's/(\.A(swap_marker)/(.A(scan_in[5])/' "$netlist" > $copy/swapped.v
