@@ -25,8 +25,8 @@ PARTIAL with lock, placement, exceptions, constrained and sdc passing.
 The failures that CI must catch were each shown once:
 
 - an unconnected supply: an outline with the notch on a row edge lost that
-  row's upper rail, and the grid step stopped with
-  ``[ERROR PSM-0069] Check connectivity failed on VDD`` (48 taps cut off),
+  row's upper rail, and the grid step stopped on a failed connectivity check
+  of VDD (48 taps cut off; the line stands in ``tools/log_excerpts.rst``),
 - an illegal macro: ``make check-floorplan-case`` moves coef 1 to 10 um from
   coef 0 in a copy of the placed DEF and the floorplan check fails it,
 - a constraint that matches nothing and an unconstrained input: a copy of the

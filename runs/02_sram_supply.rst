@@ -24,11 +24,9 @@ reported no violations.
 On the full RTL the first routed trial had 185 violations at the notch, where
 cells of the register file's column touched the notch face and their pins were
 walled in. The die's notch now stands a full margin outside the core's, as on
-the outer faces. The trial then routed clean on met1 to met4::
-
-   [INFO DRT-0199] Number of violations = 0.
-   [INFO PSM-0040] All shapes on net VDD are connected.
-   [INFO PSM-0040] All shapes on net VSS are connected.
+the outer faces. The trial then routed clean on met1 to met4, with no router
+violation and every shape of VDD and VSS connected (the router's lines stand in
+``tools/log_excerpts.rst``).
 
 Each SRAM has 8 VDD and 8 VSS stubs and 2,120 to 2,760 via3 cuts. The stubs
 keep 0.3 um from the macro's own met4 in its GDS. The kit's back-end DRC deck

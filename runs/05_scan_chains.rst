@@ -3,10 +3,10 @@ Scan stitching and routing congestion
 
 The first stitch ran right after the first global placement, before placement
 had spread the flip-flops, and the chains then pulled the timing-driven
-placement after it::
-
-   [INFO GRT-9011] Tightest area (745.2, 621.0): 230% ...; 11.1% of the die is above 100%.
-   [INFO GRT-0018] Total wirelength: 3030154 um
+placement after it: at global route the tightest area, at (745.2, 621.0) um,
+asked for 230% of what detailed routing can fill, 11.1% of the die was above
+capacity, and the wire came to 3,030 mm (the router's lines stand in
+``tools/log_excerpts.rst``).
 
 Stitching was moved after the full global placement, and each chain's scan
 ports were moved onto the south edge below its two end flip-flops.
@@ -14,7 +14,7 @@ ports were moved onto the south edge below its two end flip-flops.
 The next version cut the flip-flops into stripes of equal count and walked them
 in columns. Each chain then crossed every macro row about 150 times through the
 40 um gaps between macros, and global routing failed with 14% of the die over
-capacity (``GRT-0116``). The chains now follow one tour through the channels
+capacity. The chains now follow one tour through the channels
 between the macro rows, walked in 20 um lanes west to east and back, cut into
 eight equal pieces. Each piece takes the pair of ``pix_clk`` flip-flops nearest
 the south edge and its middle as its ends.

@@ -1,8 +1,8 @@
 Repair of the routed design
 ===========================
 
-The repair on global routes buffered 1,548 nets against crosstalk
-(``RSZ-9970``), which no limit asks for, and the incremental route then failed
+The repair on global routes buffered 1,548 nets against crosstalk, which no
+limit asks for, and the incremental route then failed
 at 668% near (1518.0, 1117.8). That repair is skipped, and timing, slew and
 capacitance are repaired on the routed design in both modes at ss and ff
 (``flow/eco.tcl`` through the make include).

@@ -5,21 +5,18 @@ Global route failed
 -------------------
 
 ``make signoff`` on the frozen RTL and the scripts of commit cbb462d stopped at
-global route::
-
-   [INFO GRT-9038] Overflow: 7202 tracks on 5161 gcell edges, 761 edges short of tracks.
-   [INFO GRT-9011] Tightest area (1407.6, 648.6) (1435.2, 676.2) um: 158% of what detailed routing can fill; 7.8% of the die is above 100%.
-   [WARNING GRT-1285] 842 nets must cross the edge of the area from (966.0, 917.7) to (1987.2, 1531.8) um, but at these settings the router counts 768 tracks across it, so the route can't finish.
-   [ERROR GRT-0116] Global routing finished with congestion.
+global route: 7,202 tracks over capacity on 5,161 gcell edges, 761 of them short
+of tracks, 7.8% of the die above capacity, the tightest area at (1407.6, 648.6)
+um at 158%, and 842 nets that had to cross into the area from (966.0, 917.7)
+to (1987.2, 1531.8) um over 768 tracks. The router's lines stand in
+``tools/log_excerpts.rst``.
 
 The overflow lay in the two gaps of the middle macro row, in the register-file
 column east of level 1 and along channels A and B in the middle of the die.
 The macro placement step, which places nothing here because the floorplan
-script has placed the macros, had still laid soft blockages over its 20 um
-halos::
-
-   [INFO MPL-0076] Created 17 soft blockages around macros.
-   [WARNING MPL-0106] Wires would crowd the die, so cells keep off the fixed macros by their halos, up to 20.0 um, and fill 79.4 % of the free rows instead of 29.8 %.
+script has placed the macros, had still laid 17 soft blockages over its 20 um
+halos, and warned that the cells would then fill 79.4% of the free rows
+instead of 29.8%.
 
 Those blockages took in the whole of channels S, A, B and N beside the west and
 east macro columns. The standard-cell area of the placed design by band showed
