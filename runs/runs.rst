@@ -109,3 +109,39 @@ this file give the cause and fix of each.
      - 0
      - 346,097
      - ``09_whole_signoff``
+   * - rebuild of cbb462d, frozen RTL
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 761 edges short (7,202 tracks over)
+     - 
+     - 
+     - ``10_channels_and_scan_pairs``
+   * - no halo blockages, no gap rows (7f737a1), whole sign-off
+     - GDS, whole sign-off
+     - +0.415
+     - 0
+     - +0.140
+     - 0 edges short (2,313 tracks over)
+     - 0
+     - 338,973
+     - ``10_channels_and_scan_pairs``
+   * - scan_clk beside the muxes, port buffers (ba7e776), whole sign-off
+     - GDS, whole sign-off
+     - +0.404
+     - 0
+     - +0.097
+     - 0 edges short
+     - 0
+     - 338,752
+     - ``11_signoff``
+   * - slew ECO step (8a53ade), whole sign-off
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.403
+     - 0
+     - +0.097
+     - 0 edges short
+     - 0
+     - 338,884
+     - ``11_signoff``
