@@ -152,8 +152,9 @@ Ports
      - in
      - 1
      - 
-     - south
-     - test clock, shift mode only
+     - west
+     - test clock, shift mode only; beside ``pix_clk`` and the root clock
+       muxes
    * - ``scan_mode``, ``scan_en``
      - in
      - 1 each
