@@ -40,8 +40,9 @@ of ``design.json`` and ``doc/verification.rst``.
      - The SDC's maximum transition of 0.75 ns on every pin, those pins
        included, and the pins listed under ``[[timing.macro_pin]]`` with the
        reason. The flow's run-time SRAM view limits them to 0.15 ns so that the
-       repairs buffer them; 16 pins in the macro gaps, 20 um or more from a
-       row, stay over that aim at up to 0.22 ns at ss.
+       repairs buffer them; on the layout of 8a53ade 20 pins facing the
+       macro gaps, 20 um or more from a row, stay over that aim at up to
+       0.31 ns at ss by the flow's timer, and pass the sign-off's 0.75 ns.
      - ``signoff`` electrical and sdc on the routed layout.
    * - R4
      - No SRAM has defined contents after reset. The temporal filter and the
