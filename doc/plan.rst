@@ -567,9 +567,36 @@ Size
 The first synthesis of the full RTL at ss gave 21,460 cells, 4,758 of them
 flip-flops, against the 37,000 of the first estimate and the requirements'
 figure of about 40,000. The count is more than a quarter below 40,000, so the
-planned size is corrected to about 21,500 cells before scan. The lane count
-stays at six. The pixel path (9,036 cells) and the light-spread engine (6,289)
-are the largest units.
+planned size is corrected to about 21,500 cells before scan. The design is
+neither padded nor cut to meet the requirements' figure.
+
+.. list-table:: Cells by unit at the first synthesis (units kept apart)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Pixel path
+     - 9,036
+   * - Light-spread engine
+     - 6,289
+   * - Level unit
+     - 1,887
+   * - Statistics
+     - 1,322
+   * - Register file and crossings
+     - 1,386
+   * - Level streamer, FIFO and driver link
+     - 656
+   * - Sequencer
+     - 458
+   * - Video timing
+     - 319
+
+The lane count stays at six although the cells would allow more lanes. Each
+coefficient SRAM holds the coefficients of one pair of lanes, so eight lanes
+would need a fourth coefficient SRAM and nine SRAMs in all, against the eight
+of the requirements. More lanes would also gain nothing that is asked for,
+because a grid row already takes 5,428 cycles, about half of its 11,000.
 
 RTL freeze
 ----------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 80000
+cells = 40000
 
 [limits]
 ir_drop_pct = 3.0
@@ -85,3 +85,8 @@ max = 11000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# outline at the starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 3577000
