@@ -28,3 +28,6 @@ SCAN_SIM_RUN = $(SIM_EXE) sim --threads 4 -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospeci
 export CTS_SKEW_ARGS = -max_skew 0.25
 ECO_SCRIPT = tools/eco.tcl
 ECO_INPUTS = $(ECO_SCRIPT) tools/eco_slew.tcl
+
+# the project's SRAM models beside the kit's own, which set no time unit
+SRAM_SIM_RUN = $(SIM_EXE) sim --threads 2 --timescale 1ns/1ps --top sram_compare_tb
