@@ -238,8 +238,8 @@ image: $(FINISH_STAMP)
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
 
 # views for chip integration: GDS, abstract, netlist, parasitics, constraints and a timing model a corner
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) DATABASE=$(RESULTS)/6_final.odb
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) DATABASE=$(RESULTS)/6_final.odb DEF=$(FINAL_DIR)/ldim.def
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_CORNERS = ss:sky130_fd_sc_hd__ss_100C_1v60:max tt:sky130_fd_sc_hd__tt_025C_1v80:nom \
     ff:sky130_fd_sc_hd__ff_n40C_1v95:min
