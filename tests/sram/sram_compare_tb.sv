@@ -180,9 +180,21 @@ module sram_pair #(
   realtime               kit_change1 = 0;
   realtime               project_delay = -1;
   realtime               kit_delay = -1;
+  realtime               rise1 = 0;
+  realtime               project_drop1 = -1;
+  realtime               kit_drop1 = -1;
+  realtime               project_hold = -1;
+  realtime               kit_hold = -1;
 
-  always @(project_dout1) project_change1 = $realtime;
-  always @(kit_dout1) kit_change1 = $realtime;
+  always @(project_dout1) begin
+    project_change1 = $realtime;
+    if ($isunknown(project_dout1)) project_drop1 = $realtime;
+  end
+
+  always @(kit_dout1) begin
+    kit_change1 = $realtime;
+    if ($isunknown(kit_dout1)) kit_drop1 = $realtime;
+  end
 
   always @(posedge clk1) begin
     if (project_dout1 !== kit_dout1) begin
@@ -223,6 +235,7 @@ module sram_pair #(
 
     read1_pending = !csb1;
     read1_address = addr1;
+    rise1 = $realtime;
   end
 
   // the written words, and same-word collisions of a port 0 write and a port 1 read, timed at the
@@ -269,6 +282,8 @@ module sram_pair #(
 
   always @(negedge clk1) begin
     fall1 = $realtime;
+    if (project_drop1 >= rise1) project_hold = project_drop1 - rise1;
+    if (kit_drop1 >= rise1) kit_hold = kit_drop1 - rise1;
     if (read1_pending) begin
       read_time[read1_address] = now_ps();
       read1_gap = now_ps() - write_time[read1_address];
@@ -283,8 +298,8 @@ module sram_pair #(
 
     $display("pair %s: port 0 %0d reads (%0d known), %0d writes (%0d masked), %0d reads right after a write of the word, %0d write cycles",
              NAME, reads0, known0, writes0, masked0, after_write0, during_write0);
-    $display("pair %s: port 1 %0d reads (%0d known), read data %0.3f ns after the falling edge in the project's model, %0.3f ns in the kit's",
-             NAME, reads1, known1, project_delay, kit_delay);
+    $display("pair %s: port 1 %0d reads (%0d known), read data from %0.3f ns after the falling edge to %0.3f ns after the next rising edge in the project's model, %0.3f and %0.3f ns in the kit's",
+             NAME, reads1, known1, project_delay, project_hold, kit_delay, kit_hold);
     $display("pair %s: collisions %0d at the same edge, %0d more within 3 ns, %0d more within 13.333 ns",
              NAME, same_edge, within_delay, within_period);
     $display("pair %s: reads at the falling edge of a write of their word, old word in project %0d and kit %0d, new word in project %0d and kit %0d, split %0d",
