@@ -1,0 +1,987 @@
+Cleobury-LDIM integration notes
+===============================
+
+``ldim`` is delivered as a hard block of sky130_fd_sc_hd cells and eight
+sky130 SRAM macros, routed on met1 to met4 with one supply pair, ``VDD`` and
+``VSS``. Its ports and registers are specified in the Cleobury-LDIM interface
+document, and the floorplan, grid and clock trees are described in the
+Floorplan and clocking document. These notes give what the chip needs to
+place, supply, clock, test and time the block.
+
+.. begin generated run
+
+The figures in the tables of this document come from the whole sign-off of commit 8a53ade (verdict PASS) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
+
+.. end generated run
+
+The tables between the generated markers of this file are rewritten from the
+files of a run with::
+
+   python3 scripts/integration_tables.py COMMIT BUILD doc/integration.rst HANDOFF_CHECK
+
+where ``BUILD`` holds the run's ``flow/final`` and ``signoff`` folders and
+``HANDOFF_CHECK`` the folder of ``make check-handoff`` on that layout's views.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final layout into ``HANDOFF_DIR``,
+and ``make check-handoff`` reads every one of them back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - ``ldim.gds``
+     - layout, SRAM macros merged, top cell ``ldim``
+   * - ``ldim.lef``
+     - abstract: outline, signal pins, ``VDD`` and ``VSS`` pins on the fed
+       met4 strap segments, obstructions over the L
+   * - ``ldim.v``
+     - routed netlist, fill and tap cells included
+   * - ``ldim_ss.lib``, ``ldim_tt.lib``, ``ldim_ff.lib``
+     - timing model of each corner, from the functional constraints
+   * - ``ldim_max.spef``, ``ldim_nom.spef``, ``ldim_min.spef``
+     - parasitics for the ss, tt and ff corners
+   * - ``ldim_func.sdc``, ``ldim_shift.sdc``
+     - constraints of each mode, the port budgets bound to the final trees
+
+The check compares the abstract's size, obstructions and pins with the final
+DEF, and its supply pins with the feed points of the IR analysis. It compares
+the GDS top cell, bounding box and SRAM instances with the DEF. It links the
+netlist, reads each mode's constraints on it and asks every object query of
+the constraints again. At each corner it times the layout with that corner's
+SPEF and the model in a wrapper, both under the model's constraints with the
+port budgets taken against the clock ports, and compares the setup and hold
+slack of every data port. The tolerance is 20 ps.
+
+.. begin generated model
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port slacks compared
+     - Largest setup gap (ps)
+     - Largest hold gap (ps)
+   * - ss
+     - 492
+     - 5.5 (scan_out[5])
+     - 5.8 (cfg_rdata[3])
+   * - tt
+     - 492
+     - 4.6 (vout_data[39])
+     - 4.1 (vout_data[57])
+   * - ff
+     - 492
+     - 1.9 (vout_data[0])
+     - 4.7 (vout_data[48])
+
+The reset ports' model slack exceeded the layout's by 0.69 to 2.55 ns.
+
+.. end generated model
+
+The timing models carry no on-chip variation derate. The block was timed with
+5% on cell and net delays, and 10% on the SRAM macros, and the models give the
+figures above only when the chip applies the same derates to them. In a trial
+on the views of 8a53ade without them, the port slacks of the ss model were up
+to 0.36 ns off the layout's.
+
+The reset ports are not compared. The block times them with
+``set_max_delay -ignore_clock_latency``, which a model can't carry, and the
+models turn them into recovery arcs that are more optimistic than the layout
+(last sentence of the table above). The chip must constrain the resets as
+given under Resets.
+
+The netlist contains fill and tap cells, which have no timing view, and a
+timer links them as empty boxes.
+
+Outline and keep-outs
+---------------------
+
+The block is an L whose north-east corner, the notch, is left for the MCU
+subsystem. Coordinates are in the block's own frame, origin at the south-west
+corner.
+
+.. begin generated outline
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Item
+     - Coordinates (um)
+     - Size (um)
+   * - Die bounding box
+     - (0.00, 0.00) to (2,180.40, 1,640.16)
+     - 2,180.40 x 1,640.16
+   * - Notch
+     - (1,516.62, 1,119.28) to (2,180.40, 1,640.16)
+     - 663.78 x 520.88
+   * - Outline vertices
+     - (0.00, 0.00), (0.00, 1,640.16), (1,516.62, 1,640.16), (1,516.62, 1,119.28), (2,180.40, 1,119.28), (2,180.40, 0.00)
+     - 
+
+.. end generated outline
+
+The abstract obstructs nwell, pwell, li1 and met1 to met4 over the L and
+nothing in the notch. Met5 is not obstructed anywhere, because the block uses
+none and the chip's supply straps run over it. Chip signals on met5 over the
+block were not seen by the block's extraction, so only supply straps should
+run there.
+
+The abstract's ``SIZE`` is the bounding box, because the kit's technology LEF
+defines no overlap layer. A placer therefore sees a rectangle, and the block
+in the notch must be placed as fixed.
+
+The register-port pins stand 0.5 um inside the notch faces, because the
+block's router treated the notch as a wide obstruction. The chip's wires must
+reach 0.5 um into the outline on the pin's layer, over the abstract's
+obstruction, to meet them.
+
+Pins
+----
+
+Every signal pin is a single rectangle on met2 (south and north edges and the
+notch's south face) or met3 (west and east edges and the notch's west face).
+The centre is the pin's coordinate along its edge.
+
+.. begin generated pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 30 8 36
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Centre (um)
+   * - west
+     - met3
+     - ``vin_data[59:0]``
+     - 60
+     - y = 1.70 to 81.94
+   * - west
+     - met3
+     - ``vin_de``
+     - 1
+     - y = 457.30
+   * - west
+     - met3
+     - ``vin_vsync``
+     - 1
+     - y = 492.66
+   * - west
+     - met3
+     - ``vin_hsync``
+     - 1
+     - y = 496.74
+   * - west
+     - met3
+     - ``pix_rst_n``
+     - 1
+     - y = 1,096.50
+   * - west
+     - met3
+     - ``pix_clk``
+     - 1
+     - y = 1,110.10
+   * - west
+     - met3
+     - ``scan_clk``
+     - 1
+     - y = 1,111.46
+   * - south
+     - met2
+     - ``scan_in[7:0]``
+     - 8
+     - x = 137.77 to 1,860.93
+   * - south
+     - met2
+     - ``scan_mode``
+     - 1
+     - x = 709.55
+   * - south
+     - met2
+     - ``scan_en``
+     - 1
+     - x = 1,013.15
+   * - south
+     - met2
+     - ``scan_out[7:0]``
+     - 8
+     - x = 1,083.99 to 1,873.35
+   * - east
+     - met3
+     - ``vout_data[59:0]``
+     - 60
+     - y = 409.70 to 571.54
+   * - east
+     - met3
+     - ``vout_hsync``
+     - 1
+     - y = 494.02
+   * - east
+     - met3
+     - ``vout_vsync``
+     - 1
+     - y = 499.46
+   * - east
+     - met3
+     - ``vout_de``
+     - 1
+     - y = 1,054.34
+   * - notch, south face
+     - met2
+     - ``cfg_ack``
+     - 1
+     - x = 1,544.91
+   * - notch, south face
+     - met2
+     - ``cfg_irq``
+     - 1
+     - x = 1,563.31
+   * - notch, south face
+     - met2
+     - ``cfg_rdata[31:0]``
+     - 32
+     - x = 1,581.71 to 2,152.11
+   * - notch, west face
+     - met3
+     - ``cfg_clk``
+     - 1
+     - y = 1,139.34
+   * - notch, west face
+     - met3
+     - ``cfg_rst_n``
+     - 1
+     - y = 1,149.54
+   * - notch, west face
+     - met3
+     - ``cfg_req``
+     - 1
+     - y = 1,159.74
+   * - notch, west face
+     - met3
+     - ``cfg_we``
+     - 1
+     - y = 1,169.94
+   * - notch, west face
+     - met3
+     - ``cfg_addr[11:0]``
+     - 12
+     - y = 1,180.14 to 1,293.02
+   * - notch, west face
+     - met3
+     - ``cfg_wdata[31:0]``
+     - 32
+     - y = 1,303.22 to 1,620.10
+   * - north
+     - met2
+     - ``led_rst_n``
+     - 1
+     - x = 64.63
+   * - north
+     - met2
+     - ``led_valid``
+     - 1
+     - x = 83.03
+   * - north
+     - met2
+     - ``led_ready``
+     - 1
+     - x = 83.95
+   * - north
+     - met2
+     - ``led_zone[9:0]``
+     - 10
+     - x = 133.63 to 328.67
+   * - north
+     - met2
+     - ``led_level[11:0]``
+     - 12
+     - x = 371.91 to 646.99
+   * - north
+     - met2
+     - ``led_clk``
+     - 1
+     - x = 681.95
+
+.. end generated pins
+
+Supply
+------
+
+The grid is met1 rails and vertical met4 straps, 1.60 um wide at a pitch of
+27.14 um for each net, ``VDD`` and ``VSS`` alternating. Rows and macros cut
+the straps into segments, one for each channel that a strap crosses. The
+abstract carries every segment that the IR analysis feeds as a ``VDD`` or
+``VSS`` port rectangle on met4, and the shorter stubs to the SRAM rings are
+left out, since they hang from those segments.
+
+The IR figures assume a feed into every met4 strap segment. The chip must
+therefore run one met5 ``VDD`` strap and one met5 ``VSS`` strap along each of
+the channels S, A, B and N below, each within the channel's via4 landing
+range, and drop a via4 array onto every met4 segment of its own net that it
+crosses. The landing range is the part of the channel where a horizontal
+strap crosses every segment of that channel.
+
+.. begin generated supply
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 12 12
+
+   * - Channel
+     - Strap segments (y, um)
+     - Via4 landing (y, um)
+     - Extent (x, um)
+     - VDD segments
+     - VSS segments
+   * - S
+     - 5.20 to 75.66
+     - 5.20 to 75.66
+     - 17.83 to 2,163.49
+     - 79
+     - 80
+   * - A
+     - 497.76 to 600.06
+     - 516.80 to 600.06
+     - 17.83 to 2,163.49
+     - 79
+     - 80
+   * - B
+     - 1,041.20 to 1,124.46
+     - 1,041.20 to 1,118.98
+     - 17.83 to 2,163.49
+     - 79
+     - 80
+   * - N
+     - 1,565.60 to 1,634.96
+     - 1,565.60 to 1,634.96
+     - 17.83 to 1,512.13
+     - 55
+     - 56
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Net
+     - Strap centre (x, um)
+     - Length (y, um)
+   * - VSS
+     - 18.63
+     - 5.20 to 1,634.96
+   * - VDD
+     - 710.70
+     - 5.20 to 1,634.96
+   * - VSS
+     - 724.27
+     - 5.20 to 1,634.96
+   * - VDD
+     - 737.84
+     - 5.20 to 1,634.96
+   * - VSS
+     - 751.41
+     - 5.20 to 600.06
+   * - VDD
+     - 764.98
+     - 5.20 to 600.06
+   * - VSS
+     - 778.55
+     - 5.20 to 600.06
+   * - VDD
+     - 792.12
+     - 5.20 to 600.06
+   * - VSS
+     - 805.69
+     - 5.20 to 600.06
+   * - VDD
+     - 819.26
+     - 5.20 to 600.06
+   * - VSS
+     - 832.83
+     - 5.20 to 600.06
+   * - VDD
+     - 846.40
+     - 5.20 to 600.06
+   * - VDD
+     - 1,334.92
+     - 5.20 to 600.06
+   * - VSS
+     - 1,348.49
+     - 5.20 to 600.06
+   * - VDD
+     - 1,362.06
+     - 5.20 to 600.06
+   * - VSS
+     - 1,375.63
+     - 5.20 to 600.06
+   * - VDD
+     - 1,389.20
+     - 5.20 to 600.06
+   * - VSS
+     - 1,402.77
+     - 5.20 to 600.06
+   * - VDD
+     - 1,416.34
+     - 5.20 to 600.06
+   * - VSS
+     - 1,429.91
+     - 5.20 to 600.06
+   * - VDD
+     - 1,443.48
+     - 5.20 to 1,634.96
+   * - VSS
+     - 1,457.05
+     - 5.20 to 1,634.96
+   * - VDD
+     - 1,470.62
+     - 1,041.20 to 1,634.96
+   * - VSS
+     - 1,484.19
+     - 1,041.20 to 1,634.96
+   * - VDD
+     - 1,497.76
+     - 1,041.20 to 1,634.96
+   * - VSS
+     - 1,511.33
+     - 1,041.20 to 1,634.96
+   * - VSS
+     - 2,162.69
+     - 5.20 to 1,118.98
+
+In all 273 VDD and 275 VSS strap segments, each 1.60 um wide on met4 and centred on the x given, are fed.
+
+.. end generated supply
+
+The straps above run through the gaps between macros or along the edges and
+are fed from every channel that they cross.
+
+Clocks
+------
+
+Each functional clock enters through a clock mux, which passes ``scan_clk``
+when ``scan_mode`` is 1, and drives a tree of its own. The three muxes
+(``u_pix_clock_mux.u_mux``, ``u_cfg_clock_mux.u_mux`` and
+``u_led_clock_mux.u_mux``) stand at the west end of channel B, beside the
+``pix_clk`` and ``scan_clk`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Mode
+   * - ``pix_clk``
+     - west edge, met3
+     - 75 MHz
+     - func
+   * - ``cfg_clk``
+     - notch, west face, met3
+     - 25 MHz
+     - func
+   * - ``led_clk``
+     - north edge, met2
+     - 30 MHz
+     - func
+   * - ``scan_clk``
+     - west edge, met3
+     - 25 MHz
+     - shift, drives all three trees
+
+Insertion delay and skew were measured from the clock pin on the routed layout
+with its extracted parasitics. A sink's arrival is the mean of its early and
+late arrival, the insertion delay is the latest sink and the skew the spread
+over all sinks of the tree, SRAM clock pins included.
+
+.. begin generated clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Tree
+     - Sinks
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean (ns)
+     - Skew (ns)
+   * - func
+     - ss
+     - ``pix_clk``
+     - 4261
+     - 2.977
+     - 3.296
+     - 3.134
+     - 0.319
+   * - func
+     - ss
+     - ``cfg_clk``
+     - 480
+     - 2.650
+     - 2.872
+     - 2.745
+     - 0.222
+   * - func
+     - ss
+     - ``led_clk``
+     - 45
+     - 2.073
+     - 2.172
+     - 2.141
+     - 0.099
+   * - func
+     - tt
+     - ``pix_clk``
+     - 4261
+     - 1.723
+     - 1.904
+     - 1.828
+     - 0.181
+   * - func
+     - tt
+     - ``cfg_clk``
+     - 480
+     - 1.522
+     - 1.671
+     - 1.581
+     - 0.150
+   * - func
+     - tt
+     - ``led_clk``
+     - 45
+     - 1.177
+     - 1.234
+     - 1.216
+     - 0.058
+   * - func
+     - ff
+     - ``pix_clk``
+     - 4261
+     - 1.216
+     - 1.354
+     - 1.296
+     - 0.138
+   * - func
+     - ff
+     - ``cfg_clk``
+     - 480
+     - 1.067
+     - 1.184
+     - 1.111
+     - 0.116
+   * - func
+     - ff
+     - ``led_clk``
+     - 45
+     - 0.818
+     - 0.859
+     - 0.846
+     - 0.041
+   * - shift
+     - ss
+     - ``pix_clk``
+     - 4261
+     - 3.088
+     - 3.407
+     - 3.246
+     - 0.319
+   * - shift
+     - ss
+     - ``cfg_clk``
+     - 480
+     - 3.041
+     - 3.263
+     - 3.136
+     - 0.222
+   * - shift
+     - ss
+     - ``led_clk``
+     - 45
+     - 3.052
+     - 3.151
+     - 3.121
+     - 0.099
+   * - shift
+     - tt
+     - ``pix_clk``
+     - 4261
+     - 1.787
+     - 1.967
+     - 1.892
+     - 0.181
+   * - shift
+     - tt
+     - ``cfg_clk``
+     - 480
+     - 1.751
+     - 1.901
+     - 1.811
+     - 0.150
+   * - shift
+     - tt
+     - ``led_clk``
+     - 45
+     - 1.744
+     - 1.802
+     - 1.784
+     - 0.058
+   * - shift
+     - ff
+     - ``pix_clk``
+     - 4261
+     - 1.258
+     - 1.395
+     - 1.338
+     - 0.138
+   * - shift
+     - ff
+     - ``cfg_clk``
+     - 480
+     - 1.228
+     - 1.344
+     - 1.272
+     - 0.116
+   * - shift
+     - ff
+     - ``led_clk``
+     - 45
+     - 1.218
+     - 1.259
+     - 1.247
+     - 0.041
+
+In shift the three trees' means lie 0.125 ns apart at ss, 0.108 ns apart at tt, 0.091 ns apart at ff.
+
+.. end generated clocks
+
+The port budgets are set against the mean clock arrival of the tree that times
+them, so the chip must balance the clock of every register that talks to a
+port with that tree's mean insertion delay above, at each corner. In the
+timing models the insertion delay appears as the clock pin's
+``max_clock_tree_path`` and ``min_clock_tree_path``, which a clock-tree
+builder can take as the pin's own latency. In shift the chip's ``scan_clk``
+must be balanced likewise against the mean of the three trees.
+
+Resets
+------
+
+``pix_rst_n``, ``cfg_rst_n`` and ``led_rst_n`` are active low and asynchronous.
+Assertion reaches the registers at once, and release is synchronized in every
+domain that the reset clears. ``pix_rst_n`` and ``led_rst_n`` each reach both
+the ``pix_clk`` and ``led_clk`` domains. In shift mode ``scan_mode`` alone
+keeps every reset off, whatever the reset pins do.
+
+.. list-table:: Reset constraints
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Maximum delay in func
+     - Maximum delay in shift
+   * - ``pix_rst_n``
+     - west edge
+     - 13.333 ns
+     - 40 ns
+   * - ``led_rst_n``
+     - north edge
+     - 13.333 ns
+     - 40 ns
+   * - ``cfg_rst_n``
+     - notch, west face
+     - 40 ns
+     - 40 ns
+
+The delays are set without clock latency and with no hold check, and the chip
+must keep the same constraints on the path from its reset source to the pin.
+
+Scan and test pins
+------------------
+
+``scan_mode`` and ``scan_en`` are static and 0 in functional operation. For
+shift, both are 1, the clock muxes pass ``scan_clk`` to all three trees and
+every chain shifts from ``scan_in[n]`` to ``scan_out[n]``. The chains were
+signed off at 25 MHz (a 40 ns ``scan_clk`` period). A lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``) stands wherever a chain passes from one tree
+to another. Every chain starts and ends on a ``pix_clk`` flip-flop near the
+south edge, where the scan pins are.
+
+.. begin generated scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Flip-flops
+     - Lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 600
+     - 2
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 592
+     - 0
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 596
+     - 2
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 593
+     - 0
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 592
+     - 2
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 593
+     - 2
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 593
+     - 2
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 597
+     - 4
+
+.. end generated scan
+
+Only the shift is timed. Capture cycles (``scan_mode`` 1 and ``scan_en`` 0)
+belong to no signed-off mode, so their timing on ``scan_clk`` rests on the
+chip's own analysis.
+
+Timing
+------
+
+The block is signed off in two modes, func and shift, at three corners, with
+the extracted parasitics of each corner. Slack is in ns, and TNS is the sum of
+the negative endpoint slacks.
+
+.. begin generated timing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (ns)
+     - Setup TNS (ns)
+     - Worst hold (ns)
+     - Hold TNS (ns)
+   * - func
+     - ss_100C_1v60
+     - +0.403
+     - 0.000
+     - +0.275
+     - 0.000
+   * - func
+     - tt_025C_1v80
+     - +4.674
+     - 0.000
+     - +0.160
+     - 0.000
+   * - func
+     - ff_n40C_1v95
+     - +5.236
+     - 0.000
+     - +0.097
+     - 0.000
+   * - shift
+     - ss_100C_1v60
+     - +9.531
+     - 0.000
+     - +0.492
+     - 0.000
+   * - shift
+     - tt_025C_1v80
+     - +16.221
+     - 0.000
+     - +0.201
+     - 0.000
+   * - shift
+     - ff_n40C_1v95
+     - +18.003
+     - 0.000
+     - +0.099
+     - 0.000
+
+Hold repair left 146 delay cells of 693 um2, 0.20% of the standard-cell area.
+
+.. end generated timing
+
+The port budgets are the external delays of the constraints, against the mean
+clock arrival of the named clock's tree. The chip must meet them with its own
+paths to and from the pins.
+
+.. begin generated budgets
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 48 12 12
+
+   * - Mode
+     - Port
+     - Clock
+     - Ports
+     - Max (ns)
+     - Min (ns)
+   * - func
+     - input
+     - ``pix_clk``
+     - ``vin_de``, ``vin_hsync``, ``vin_vsync``, ``vin_data[*]``
+     - 5.3
+     - 0.0
+   * - func
+     - output
+     - ``pix_clk``
+     - ``vout_de``, ``vout_hsync``, ``vout_vsync``, ``vout_data[*]``
+     - 6.0
+     - 0.0
+   * - func
+     - input
+     - ``cfg_clk``
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr[*]``, ``cfg_wdata[*]``
+     - 14.0
+     - 0.0
+   * - func
+     - output
+     - ``cfg_clk``
+     - ``cfg_ack``, ``cfg_rdata[*]``, ``cfg_irq``
+     - 14.0
+     - 0.0
+   * - func
+     - input
+     - ``led_clk``
+     - ``led_ready``
+     - 15.0
+     - 0.0
+   * - func
+     - output
+     - ``led_clk``
+     - ``led_valid``, ``led_zone[*]``, ``led_level[*]``
+     - 16.7
+     - 0.0
+   * - func
+     - input
+     - ``pix_clk``
+     - ``scan_in[*]``
+     - 5.3
+     - 0.0
+   * - func
+     - output
+     - ``pix_clk``
+     - ``scan_out[*]``
+     - 6.0
+     - 0.0
+   * - shift
+     - input
+     - ``scan_clk``
+     - ``scan_in[*]``, ``scan_en``
+     - 16.0
+     - 0.0
+   * - shift
+     - output
+     - ``scan_clk``
+     - ``scan_out[*]``
+     - 16.0
+     - 0.0
+   * - shift
+     - input
+     - ``scan_clk``
+     - ``vin_*``, ``cfg_req``, ``cfg_we``, ``cfg_addr[*]``, ``cfg_wdata[*]``, ``led_ready``
+     - 16.0
+     - 0.0
+   * - shift
+     - output
+     - ``scan_clk``
+     - ``vout_*``, ``cfg_ack``, ``cfg_rdata[*]``, ``cfg_irq``, ``led_valid``, ``led_zone[*]``, ``led_level[*]``
+     - 16.0
+     - 0.0
+
+.. end generated budgets
+
+SRAM paths
+----------
+
+The SRAM macros have a typical view only (``TT_1p8V_25C``), so every path that
+starts or ends at an SRAM pin was timed at ss and ff with typical macro
+delays. Their own delays were derated by 0.90 early and 1.10 late, twice the
+cells' 5%. These paths are estimates, and the chip must keep at least this
+derate on them until the macros have corner views.
+
+Power and IR drop
+-----------------
+
+Power is taken at tt with the activity of the testbench's workload test, from
+a run without cell delays, so glitch power is left out. The SRAM power is only
+what their typical Liberty states, and the power and IR figures are estimates
+for that reason. The IR drop is static, with ideal supplies at the feed points
+given under Supply.
+
+.. begin generated power
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Share (%)
+   * - Total, tt, workload test
+     - 84.8
+     - 100
+   * - SRAM macros
+     - 59.0
+     - 69.5
+   * - Sequential cells
+     - 12.2
+     - 14.3
+   * - Clock network
+     - 9.4
+     - 11.1
+   * - Combinational cells
+     - 4.3
+     - 5.0
+   * - of which leakage
+     - 0.1
+     - 0.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (%)
+     - Worst drop (mV)
+     - Limit (%)
+     - Where (um)
+   * - VDD
+     - 0.236
+     - 4.25
+     - 3
+     - ``u_level_ram1.u_sram`` (1089.97, 1345.03)
+   * - VSS
+     - 0.162
+     - 2.92
+     - 3
+     - ``u_grid_ram.u_sram`` (1813.09, 296.23)
+
+.. end generated power
