@@ -76,12 +76,12 @@ is not taken. The routed repair added 533 hold cells where it had added 38
 before, and the sign-off's own clock and port skew figures rose. The hold
 cells in front of ``u_config_sync`` grew from 73 to 287, those in the video
 timing from 14 to 98, in the spread engine from 10 to 67 and in the pixel path
-from 4 to 49. Those of ``u_config_sync`` stand in chains of four on the
-shift-mode paths from ``u_config_sync.holding`` (cfg tree) to
-``u_config_sync.pending`` (pix tree). With them, the path into
-``pending[30]`` has +0.451 ns of hold slack at ff in shift, far more than the
-repair's 0.1 ns margin, so the repair most likely saw hold misses that one
-corner at a time does not show. A routed repair that times
-one corner per session would be tried next, before the rule is taken again.
+from 4 to 49. The repair reported 37 endpoints with hold misses when it began
+(61 before). The cause was not found. The trees stand apart by about as much as
+before (in shift at ff, pix and cfg 0.046 ns apart where they were 0.066 ns),
+and the sampled path into ``u_config_sync.pending[30]`` has +0.451 ns of hold
+slack at ff in shift with a single delay cell. Before the rule is taken again,
+the routed repair's hold misses would be read one mode and corner at a time, to
+see whether the repair answers misses that the sign-off does not show.
 
 Not run on this layout: DRC, LVS, power, IR drop and the gate-level runs.
