@@ -70,6 +70,45 @@ scan-sim:
 scan-sim-case:
 	tests/cases/scan_sim_swapped_inputs.sh $(SCAN_NETLIST) $(SCAN_DEF)
 
+# the hand-off views read back: abstract and GDS against the DEF, the timing model against the layout at
+# each corner, and the netlist with each mode's constraints. Every part runs, and the target fails if any did.
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff-check
+HANDOFF_CHECK_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR))
+
+.PHONY: check-handoff check-handoff-case
+check-handoff:
+	for view in ldim.lef ldim.gds ldim.v ldim_func.sdc ldim_shift.sdc model.sdc; do \
+	    test -f $(HANDOFF_DIR)/$$view || { echo "no $(HANDOFF_DIR)/$$view, run make handoff"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	python3 scripts/check_handoff.py abstract $(HANDOFF_DIR)/ldim.lef $(ROUTED_DEF) signoff/ldim.power.toml || status=1; \
+	$(PYTHON_EXE) scripts/check_handoff.py gds $(HANDOFF_DIR)/ldim.gds $(ROUTED_DEF) || status=1; \
+	for mode in func shift; do \
+	    $(HANDOFF_CHECK_ENV) STEP=sdc MODE=$$mode CORNER_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(PNR_RUN) scripts/check_handoff.tcl \
+	        > $(HANDOFF_CHECK_DIR)/sdc_$$mode.log 2>&1; \
+	    python3 scripts/check_handoff.py sdc $(HANDOFF_CHECK_DIR)/sdc_$$mode.log $$mode || status=1; \
+	done; \
+	python3 scripts/check_handoff.py wrapper $(HANDOFF_DIR)/ldim.v $(HANDOFF_CHECK_DIR)/wrapper.v || status=1; \
+	python3 scripts/check_handoff.py constraints $(HANDOFF_DIR)/model.sdc $(HANDOFF_CHECK_DIR)/ports.sdc || status=1; \
+	for entry in $(HANDOFF_CORNERS); do \
+	    corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%%:*}; rc=$${rest#*:}; \
+	    $(HANDOFF_CHECK_ENV) STEP=layout DATABASE=$(RESULTS)/6_final.odb RC_CORNER=$$rc \
+	        CORNER_LIBS="$(CELL_LIB_DIR)/$$lib.lib $(MACRO_LIBS)" $(PNR_RUN) scripts/check_handoff.tcl \
+	        > $(HANDOFF_CHECK_DIR)/layout_$$corner.log 2>&1; \
+	    $(HANDOFF_CHECK_ENV) STEP=model CORNER=$$corner $(PNR_RUN) scripts/check_handoff.tcl \
+	        > $(HANDOFF_CHECK_DIR)/model_$$corner.log 2>&1; \
+	    python3 scripts/check_handoff.py ports $(HANDOFF_CHECK_DIR)/layout_$$corner.log \
+	        $(HANDOFF_CHECK_DIR)/model_$$corner.log $$corner || status=1; \
+	done; \
+	exit $$status
+
+# the check must fail on an abstract with one pin moved and on a model with one setup arc scaled
+check-handoff-case:
+	PNR_RUN="$(PNR_RUN)" tests/cases/handoff_views_altered.sh $(HANDOFF_DIR) $(ROUTED_DEF) \
+	    $(RESULTS)/6_final.odb "$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(HANDOFF_CHECK_DIR)/cases
+
 # the level rebuilt from clean layout folders to GDS, the layout's own checks and the whole sign-off.
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the record of the main figures, for a commit.
@@ -99,3 +138,51 @@ power-sources: $(FINISH_STAMP)
 check-scan-placed: $(PLACE_STAMP)
 	DEF=$(FLOW_DIR)/placed.def MACRO_LEFS="$(MACRO_LEFS)" $(PNR_RUN) scripts/check_scan.tcl > $(FLOW_DIR)/check_scan_placed.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL)|^scan check" $(FLOW_DIR)/check_scan_placed.log; exit $$status
+
+# the project's SRAM models and the kit's own on the same traffic, every read compared. The kit's
+# models are renamed in a run-time copy, because both sets define the same modules, and their
+# warnings of a write and read of one word, several hundred thousand a run, are only counted.
+.PHONY: sram-model sram-model-case
+SRAM_MODEL_DIR = $(BUILD)/sram-model
+SRAM_MODEL_FILES ?= $(SCAN_MODELS)
+SRAM_MODEL_CYCLES ?= 1000000
+SRAM_MODEL_SEED ?= 1
+
+sram-model:
+	rm -rf $(SRAM_MODEL_DIR)
+	mkdir -p $(SRAM_MODEL_DIR)
+	for sram in $(SRAMS); do \
+	    sed 's/^module sky130_sram_/module kit_sky130_sram_/' $(SRAM_DIR)/verilog/$$sram.v > $(SRAM_MODEL_DIR)/kit_$$sram.v; \
+	    grep -q "^module kit_$$sram" $(SRAM_MODEL_DIR)/kit_$$sram.v || exit 1; \
+	done
+	cd $(SRAM_MODEL_DIR) && $(SRAM_SIM_RUN) +cycles=$(SRAM_MODEL_CYCLES) +seed=$(SRAM_MODEL_SEED) \
+	    $(addprefix kit_,$(addsuffix .v,$(SRAMS))) $(abspath $(SRAM_MODEL_FILES) tests/sram/sram_compare_tb.sv) 2>&1 | \
+	    awk '/WARNING: Writing and reading/ {warnings++; next} {print} END {print "kit warnings", warnings + 0}' > compare.log
+	grep -E "^(pair|TIE|MISMATCH|WRONG|kit warnings)" $(SRAM_MODEL_DIR)/compare.log | head -60
+	grep -q "^SRAM MODEL PASS" $(SRAM_MODEL_DIR)/compare.log || (grep -iE "error|FAIL" $(SRAM_MODEL_DIR)/compare.log | head -20; false)
+	@echo "SRAM models match"
+
+# the comparison must fail on a copy of the project's models whose port 1 reads at the rising edge
+sram-model-case:
+	tests/cases/sram_model_early_read.sh $(BUILD)
+
+# worst paths by class on the final layout, timed with the sign-off's extraction, one session a mode and corner.
+# PATHS_RUN can name another timer that takes the same script.
+PATHS_DIR ?= $(BUILD)/path-classes
+PATHS_RUN ?= $(PNR_RUN)
+PATHS_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+
+.PHONY: path-classes
+path-classes:
+	test -f $(FINAL_DIR)/ldim.def || (echo "no final layout, run make finish"; false)
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	    for entry in $(PATHS_CORNERS); do \
+	        corner=$${entry%%:*}; \
+	        DEF=$(FINAL_DIR)/ldim.def SPEF=$(BUILD)/signoff/parasitics/$${entry#*:}.spef MACRO_LEFS="$(MACRO_LEFS)" \
+	            MACRO_LIBS="$(MACRO_LIBS)" CORNER=$$corner MODE=$$mode $(PATHS_RUN) scripts/path_classes.tcl \
+	            > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || echo "$$mode $$corner: the timer failed"; \
+	    done; \
+	done
+	python3 scripts/path_classes.py $(PATHS_DIR) $(wildcard $(BUILD)/signoff/report.json)
