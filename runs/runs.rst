@@ -145,3 +145,30 @@ this file give the cause and fix of each.
      - 0
      - 338,884
      - ``11_signoff``
+   * - worst paths by class, layout of 8a53ade, both modes, three corners
+     - timing of the signed-off layout
+     - +0.402 (lane accumulator; pixel path +0.409)
+     - 0
+     - +0.097 (reset removal, func ff)
+     - 
+     - 
+     - 
+     - ``12_worst_paths``
+   * - double-width rule on every clock level but the leaves (not taken)
+     - GDS; parasitics, slack, clocks and electrical of the sign-off
+     - +0.505
+     - 0
+     - +0.142
+     - 0 edges short
+     - 0
+     - 
+     - ``13_clock_trunk_rules``
+   * - SRAM cycle models against the kit's models (627d5e5)
+     - simulation of the SRAM models: every read matched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_sram_model``
