@@ -137,9 +137,11 @@ defines no overlap layer. A placer therefore sees a rectangle, and the block
 in the notch must be placed as fixed.
 
 The register-port pins stand 0.5 um inside the notch faces, because the
-block's router treated the notch as a wide obstruction. The chip's wires must
-reach 0.5 um into the outline on the pin's layer, over the abstract's
-obstruction, to meet them.
+block's router treated the notch as a wide obstruction. The abstract leaves a
+channel free of obstruction on the pin's layer from each of these pins straight
+to the face, as wide as the pin plus the layer's wide-metal spacing on each side
+(0.28 um on met2, 0.4 um on met3), because the technology LEF sets
+``USEMINSPACING OBS OFF``.
 
 Pins
 ----

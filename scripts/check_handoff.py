@@ -2,13 +2,15 @@
 """Read back the hand-off views of the final layout.
 
 usage:
-  check_handoff.py abstract ABSTRACT.lef FINAL.def POWER.toml
+  check_handoff.py abstract ABSTRACT.lef FINAL.def POWER.toml   (with TECH_LEF set)
   check_handoff.py gds LAYOUT.gds FINAL.def                 (with the klayout module)
   check_handoff.py wrapper NETLIST.v WRAPPER.v
   check_handoff.py constraints MODEL.sdc PORTS.sdc
   check_handoff.py ports LAYOUT.log MODEL.log CORNER
   check_handoff.py sdc SESSION.log MODE
 """
+import bisect
+import os
 import re
 import sys
 
@@ -133,6 +135,84 @@ def read_sources(path):
     return sources
 
 
+def obstruction_spacing():
+    """Spacing that a router keeps from a wide obstruction, on each routing layer of the technology LEF."""
+    path = os.environ.get("TECH_LEF")
+    if not path or not os.path.isfile(path):
+        report(False, f"abstract: no technology LEF in TECH_LEF ({path})")
+        return {}
+    text = re.sub(r"#.*", "", open(path).read())
+    use_minimum = re.search(r"^\s*USEMINSPACING\s+OBS\s+ON\s*;", text, re.M)
+    spacing = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH(.*?);", body, re.S)
+        for row in re.findall(r"WIDTH\s+([\d.\s]+)", table.group(1) if table else ""):
+            values += [float(value) for value in row.split()[1:]]
+        if values and re.search(r"TYPE\s+ROUTING\s*;", body):
+            spacing[name] = nm(min(values) if use_minimum else max(values))
+    return spacing
+
+
+def access_ways(die, shape, margin=0):
+    """Straight paths from a pin shape to the nearest outline edge on each side, nearest first, widened by margin."""
+    x0, y0, x1, y1 = shape
+    ways = {}
+    for (ax, ay), (bx, by) in zip(die, die[1:] + die[:1]):
+        if ax == bx and min(ay, by) < y1 and max(ay, by) > y0:
+            if ax >= x1:
+                way = ("east", ax - x1, (x1, y0 - margin, ax, y1 + margin))
+            elif ax <= x0:
+                way = ("west", x0 - ax, (ax, y0 - margin, x0, y1 + margin))
+            else:
+                continue
+        elif ay == by and min(ax, bx) < x1 and max(ax, bx) > x0:
+            if ay >= y1:
+                way = ("north", ay - y1, (x0 - margin, y1, x1 + margin, ay))
+            elif ay <= y0:
+                way = ("south", y0 - ay, (x0 - margin, ay, x1 + margin, y0))
+            else:
+                continue
+        else:
+            continue
+        if way[0] not in ways or way[1] < ways[way[0]][0]:
+            ways[way[0]] = way[1:]
+    return sorted(ways.values())
+
+
+def channels(die, shape, margin):
+    """Room that an access channel may take: the pin and its nearest paths to the outline, widened by margin."""
+    ways = access_ways(die, shape, margin)
+    return [] if not ways else [(min(path[0], shape[0]), min(path[1], shape[1]), max(path[2], shape[2]), max(path[3], shape[3]))
+            for distance, path in ways if distance == ways[0][0]]
+
+
+def overlapping(box, rectangles):
+    return any(x0 < box[2] and box[0] < x1 and y0 < box[3] and box[1] < y1 for x0, y0, x1, y1 in rectangles)
+
+
+def coverage(die, rectangles, room):
+    """Obstructed area of the die, and the areas covered twice, outside the die, and free outside the room given."""
+    xs = sorted({x for x, _ in die} | {value for box in rectangles + room for value in box[0::2]})
+    ys = sorted({y for _, y in die} | {value for box in rectangles + room for value in box[1::2]})
+    count = [[0] * (len(ys) - 1) for _ in xs[1:]]
+    for x0, y0, x1, y1 in rectangles:
+        for i in range(bisect.bisect_left(xs, x0), bisect.bisect_left(xs, x1)):
+            for j in range(bisect.bisect_left(ys, y0), bisect.bisect_left(ys, y1)):
+                count[i][j] += 1
+    covered = doubled = outside = stray = 0
+    for i, (left, right) in enumerate(zip(xs, xs[1:])):
+        for j, (bottom, top) in enumerate(zip(ys, ys[1:])):
+            area = (right - left) * (top - bottom)
+            within = inside(die, (left + right) / 2, (bottom + top) / 2)
+            covered += area * min(count[i][j], 1) * within
+            doubled += area * (count[i][j] > 1)
+            outside += area * (count[i][j] > 0 and not within)
+            free = within and count[i][j] == 0
+            stray += area * (free and not overlapping((left, bottom, right, top), room))
+    return covered, doubled, outside, stray
+
+
 def check_abstract(lef_path, def_path, power_path):
     die, def_pins, _ = read_def(def_path)
     name, size, lef_pins, obstructions = read_lef(lef_path)
@@ -143,13 +223,32 @@ def check_abstract(lef_path, def_path, power_path):
     report(size == (max(xs) - min(xs), max(ys) - min(ys)) and min(xs) == 0 and min(ys) == 0,
            f"abstract: size {size[0] / 1000:.2f} x {size[1] / 1000:.2f} um, die {max(xs) / 1000:.2f} x {max(ys) / 1000:.2f} um")
 
-    # obstructions cover the die polygon exactly, and leave met5 free
+    # obstructions cover the die polygon, less the access channels of the pins inside the outline
+    spacing = obstruction_spacing()
+    inner = {}
+    for pin, (_, use, shapes) in sorted(lef_pins.items()):
+        for layer, *shape in shapes:
+            ways = access_ways(die, shape)
+            if use == "SIGNAL" and (not ways or ways[0][0] > 0):
+                inner.setdefault(layer, []).append((pin, tuple(shape)))
     for layer, rectangles in sorted(obstructions.items()):
-        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in rectangles)
-        within = all(inside(die, x, y) for x0, y0, x1, y1 in rectangles for x, y in
-                     ((x0, y0), (x0, y1), (x1, y0), (x1, y1), ((x0 + x1) // 2, (y0 + y1) // 2)))
-        report(area == polygon_area(die) and within,
-               f"abstract: {layer} obstruction {area / 1e6:.0f} um2 over the die polygon of {polygon_area(die) / 1e6:.0f} um2")
+        if inner.get(layer) and layer not in spacing:
+            report(False, f"abstract: no spacing for {layer} in the technology LEF")
+        room = [box for _, shape in inner.get(layer, []) for box in channels(die, shape, spacing.get(layer, 0))]
+        covered, doubled, outside, stray = coverage(die, rectangles, room)
+        report(doubled == outside == stray == 0,
+               f"abstract: {layer} obstruction {covered / 1e6:.1f} um2 over the die polygon of {polygon_area(die) / 1e6:.1f} um2, "
+               f"{len(inner.get(layer, []))} pins inside the outline; {doubled / 1e6:g} um2 covered twice, "
+               f"{outside / 1e6:g} um2 outside the die, {stray / 1e6:g} um2 free outside the access channels")
+
+    # every signal pin inside the outline reaches it on its own layer
+    blocked = []
+    for layer, shapes in sorted(inner.items()):
+        for pin, shape in shapes:
+            if not any(not overlapping(path, obstructions.get(layer, [])) for _, path in access_ways(die, shape)):
+                blocked.append(f"{pin} ({layer})")
+    report(not blocked, f"abstract: {sum(len(shapes) for shapes in inner.values())} signal pin shapes inside the outline, "
+           f"{len(blocked)} without a free straight path to it" + (": " + ", ".join(blocked[:5]) if blocked else ""))
     report("met5" not in obstructions, "abstract: met5 left free for the chip's straps")
 
     # signal pins against the DEF

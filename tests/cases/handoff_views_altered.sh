@@ -25,6 +25,31 @@ fi
 grep -A1 "^FAIL" "$folder/abstract.log"
 grep -q "vin_data\[0\]" "$folder/abstract.log"
 
+# the abstract with the access channel of cfg_clk closed between the pin and the outline
+python3 - "$views/ldim.lef" "$final_def" "$folder/closed.lef" <<'PYTHON'
+import re
+import sys
+lef = open(sys.argv[1]).read()
+pin = re.search(r"^  PIN cfg_clk$.*?LAYER met3 ;\s*RECT (.*?) ;", lef, re.M | re.S)
+x0, y0, x1, y1 = (float(value) for value in pin.group(1).split())
+design = open(sys.argv[2]).read()
+dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", design, re.M).group(1))
+area = re.search(r"^DIEAREA (.*?);", design, re.M | re.S).group(1)
+points = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area)]
+face = min(ax for (ax, ay), (bx, by) in zip(points, points[1:] + points[:1])
+           if ax == bx and ax >= x1 and min(ay, by) < y1 and max(ay, by) > y0)
+obstruction = lef.index("LAYER met3 ;", lef.index("\n  OBS"))
+plug = f"LAYER met3 ;\n      RECT {x1:.3f} {y0:.3f} {face:.3f} {y1:.3f} ;"
+open(sys.argv[3], "w").write(lef[:obstruction] + plug + lef[obstruction + len("LAYER met3 ;"):])
+PYTHON
+if python3 scripts/check_handoff.py abstract "$folder/closed.lef" "$final_def" signoff/ldim.power.toml \
+        > "$folder/closed.log" 2>&1; then
+    echo "abstract check passed a closed access channel"
+    exit 1
+fi
+grep "^FAIL" "$folder/closed.log"
+grep -q "without a free straight path to it: cfg_clk (met3)" "$folder/closed.log"
+
 # the ss model with the setup arcs of vin_de scaled by 1.5
 rm "$folder/views/ldim_ss.lib"
 python3 - "$views/ldim_ss.lib" "$folder/views/ldim_ss.lib" <<'PYTHON'
@@ -49,4 +74,4 @@ if python3 scripts/check_handoff.py ports "$folder/layout_ss.log" "$folder/model
 fi
 grep "^FAIL" "$folder/ports.log"
 grep -q "vin_de max" "$folder/ports.log"
-echo "handoff check cases: both altered views failed"
+echo "handoff check cases: all three altered views failed"
