@@ -104,7 +104,8 @@ check-handoff:
 	done; \
 	exit $$status
 
-# the check must fail on an abstract with one pin moved and on a model with one setup arc scaled
+# the check must fail on an abstract with one pin moved, on one with a pin's access channel closed,
+# and on a model with one setup arc scaled
 check-handoff-case:
 	PNR_RUN="$(PNR_RUN)" tests/cases/handoff_views_altered.sh $(HANDOFF_DIR) $(ROUTED_DEF) \
 	    $(RESULTS)/6_final.odb "$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(HANDOFF_CHECK_DIR)/cases

@@ -7,7 +7,8 @@ read_db $::env(DATABASE)
 write_abstract_lef -bloat_occupied_layers $out/ldim.lef
 
 # the writer obstructs every layer over the die's bounding box. The obstructions are redrawn over the L,
-# so that the notch stays free, and met5 is left to the chip's supply straps.
+# so that the notch stays free, met5 is left to the chip's supply straps, and a channel is cut from
+# each pin that stands inside the outline out to the edge.
 puts [exec python3 flow/abstract_obstructions.py $out/ldim.lef $::env(DEF) met5]
 
 write_verilog $out/ldim.v
