@@ -110,7 +110,8 @@ check-handoff-case:
 	PNR_RUN="$(PNR_RUN)" tests/cases/handoff_views_altered.sh $(HANDOFF_DIR) $(ROUTED_DEF) \
 	    $(RESULTS)/6_final.odb "$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(HANDOFF_CHECK_DIR)/cases
 
-# the level rebuilt from clean layout folders to GDS, the layout's own checks and the whole sign-off.
+# the level rebuilt from clean layout folders to GDS, the layout's own checks, the whole sign-off and the
+# hand-off views, read back.
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the record of the main figures, for a commit.
 signoff:
@@ -126,6 +127,8 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run signoff/ldim.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status
 
 # feed points of the IR-drop analysis, from the final DEF; the result is committed
