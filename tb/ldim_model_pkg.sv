@@ -530,8 +530,7 @@ package ldim_model_pkg;
         grids_built++;
         if (ambiguous) begin
           if (other.spread_shift == s.spread_shift) begin
-            context_other.grid = context_main.grid;
-            context_other.grid_valid = 1;
+            copy_grid(context_other, context_main);
           end else begin
             build_grid(context_other, other);
           end
@@ -563,38 +562,38 @@ package ldim_model_pkg;
       int target;
       int t;
 
-      for (int zr = 0; zr < ZONE_ROWS; zr++)
-        for (int zc = 0; zc < ZONE_COLUMNS; zc++)
-          b[zr][zc] = blended(zr * ZONE_COLUMNS + zc, s);
+      for (int z = 0; z < ZONES; z++) b[z / ZONE_COLUMNS][z % ZONE_COLUMNS] = blended(z, s);
 
       t = (s.temporal < 256) ? s.temporal : 256;
-      for (int zr = 0; zr < ZONE_ROWS; zr++) begin
-        for (int zc = 0; zc < ZONE_COLUMNS; zc++) begin
-          int up;
-          int down;
-          int left;
-          int right;
-          longint acc;
-          int level;
-          up = (zr > 0) ? zr - 1 : 0;
-          down = (zr < ZONE_ROWS - 1) ? zr + 1 : ZONE_ROWS - 1;
-          left = (zc > 0) ? zc - 1 : 0;
-          right = (zc < ZONE_COLUMNS - 1) ? zc + 1 : ZONE_COLUMNS - 1;
-          acc = longint'(s.spatial_center) * b[zr][zc]
-              + longint'(s.spatial_edge) * (b[up][zc] + b[down][zc] + b[zr][left] + b[zr][right])
-              + longint'(s.spatial_corner) * (b[up][left] + b[up][right] + b[down][left] + b[down][right]);
-          level = int'(acc >> 8);
-          if (level > 4095) level = 4095;
-          if (level < s.level_min) level = s.level_min;
-          if (levels_valid) begin
-            int previous;
-            int delta;
-            previous = levels[zr * ZONE_COLUMNS + zc];
-            delta = (level - previous) * t;
-            level = previous + (delta >>> 8);
-          end
-          fresh[zr * ZONE_COLUMNS + zc] = level;
+      for (int z = 0; z < ZONES; z++) begin
+        int zr;
+        int zc;
+        int up;
+        int down;
+        int left;
+        int right;
+        longint acc;
+        int level;
+        zr = z / ZONE_COLUMNS;
+        zc = z % ZONE_COLUMNS;
+        up = (zr > 0) ? zr - 1 : 0;
+        down = (zr < ZONE_ROWS - 1) ? zr + 1 : ZONE_ROWS - 1;
+        left = (zc > 0) ? zc - 1 : 0;
+        right = (zc < ZONE_COLUMNS - 1) ? zc + 1 : ZONE_COLUMNS - 1;
+        acc = longint'(s.spatial_center) * b[zr][zc]
+            + longint'(s.spatial_edge) * (b[up][zc] + b[down][zc] + b[zr][left] + b[zr][right])
+            + longint'(s.spatial_corner) * (b[up][left] + b[up][right] + b[down][left] + b[down][right]);
+        level = int'(acc >> 8);
+        if (level > 4095) level = 4095;
+        if (level < s.level_min) level = s.level_min;
+        if (levels_valid) begin
+          int previous;
+          int delta;
+          previous = levels[z];
+          delta = (level - previous) * t;
+          level = previous + (delta >>> 8);
         end
+        fresh[z] = level;
       end
 
       if (levels_valid) level_runs++;
@@ -649,53 +648,66 @@ package ldim_model_pkg;
       try_start();
     endfunction
 
+    // One loop over the grid positions, and neighbour loops bounded by the position, so the simulator
+    // keeps them as loops. It unrolls loops of up to 64 constant steps, and the nested walk then became
+    // one function of half a million lines that took 15 minutes to compile.
     function void build_grid(frame_context target, settings_t s);
       longint acc[6];
-      for (int r = 0; r < GRID_ROWS; r++) begin
+      for (int position = 0; position < GRID_ROWS * ZONE_COLUMNS; position++) begin
+        int r;
+        int zc;
         int zr0;
+        int row_first;
+        int row_last;
+        int column_first;
+        int column_last;
+        r = position / ZONE_COLUMNS;
+        zc = position % ZONE_COLUMNS;
         zr0 = r / 6;
-        for (int zc = 0; zc < ZONE_COLUMNS; zc++) begin
-          for (int k = 0; k < 6; k++) acc[k] = 0;
-          for (int dy = -6; dy <= 6; dy++) begin
-            int zr;
-            int d;
-            int v;
-            zr = zr0 + dy;
-            if (zr < 0 || zr >= ZONE_ROWS) continue;
-            d = r - 6 * zr;
-            v = (d >= 3) ? d - 3 : 2 - d;
-            for (int dx = -6; dx <= 6; dx++) begin
-              int zcn;
-              int level;
-              int address;
-              zcn = zc + dx;
-              if (zcn < 0 || zcn >= ZONE_COLUMNS) continue;
-              level = levels[zr * ZONE_COLUMNS + zcn];
-              if (level == 0) continue;
-              address = 13 * v + dx + 6;
-              for (int k = 0; k < 6; k++) begin
-                word_t word;
-                int coefficient;
-                word = coef[k / 2][address];
-                coefficient = (k % 2) ? word[31:16] : word[15:0];
-                acc[k] += longint'(level) * coefficient;
-              end
+        row_first = (zr0 > 6) ? zr0 - 6 : 0;
+        row_last = (zr0 + 6 < ZONE_ROWS) ? zr0 + 6 : ZONE_ROWS - 1;
+        column_first = (zc > 6) ? zc - 6 : 0;
+        column_last = (zc + 6 < ZONE_COLUMNS) ? zc + 6 : ZONE_COLUMNS - 1;
+        for (int k = 0; k < 6; k++) acc[k] = 0;
+        for (int zr = row_first; zr <= row_last; zr++) begin
+          int d;
+          int v;
+          d = r - 6 * zr;
+          v = (d >= 3) ? d - 3 : 2 - d;
+          for (int zcn = column_first; zcn <= column_last; zcn++) begin
+            int level;
+            int address;
+            level = levels[zr * ZONE_COLUMNS + zcn];
+            if (level == 0) continue;
+            address = 13 * v + zcn - zc + 6;
+            for (int k = 0; k < 6; k++) begin
+              word_t word;
+              int coefficient;
+              word = coef[k / 2][address];
+              coefficient = (k % 2) ? word[31:16] : word[15:0];
+              acc[k] += longint'(level) * coefficient;
             end
           end
-          for (int k = 0; k < 6; k++) begin
-            longint shifted;
-            int x;
-            int sample;
-            word_t segment;
-            shifted = acc[k] >> s.spread_shift;
-            x = (shifted > 65535) ? 65535 : int'(shifted);
-            segment = curve[x >> 8];
-            sample = segment[15:0] + ((segment[31:16] * (x & 255)) >> 8);
-            if (sample > 65535) sample = 65535;
-            target.grid[r][6 * zc + k] = sample;
-          end
+        end
+        for (int k = 0; k < 6; k++) begin
+          longint shifted;
+          int x;
+          int sample;
+          word_t segment;
+          shifted = acc[k] >> s.spread_shift;
+          x = (shifted > 65535) ? 65535 : int'(shifted);
+          segment = curve[x >> 8];
+          sample = segment[15:0] + ((segment[31:16] * (x & 255)) >> 8);
+          if (sample > 65535) sample = 65535;
+          target.grid[r][6 * zc + k] = sample;
         end
       end
+      target.grid_valid = 1;
+    endfunction
+
+    function void copy_grid(frame_context target, frame_context source);
+      for (int r = 0; r < GRID_ROWS; r++)
+        for (int g = 0; g < GRID_COLUMNS; g++) target.grid[r][g] = source.grid[r][g];
       target.grid_valid = 1;
     endfunction
 

@@ -535,44 +535,66 @@ module ldim_tb;
   // one edge late; the block must not start a transfer at that edge.
   bit cfg_holding = 0;
 
+  // Every transfer runs in one requester process, so its code stands once. The simulator inlines a task
+  // at each call, and the hundred-odd calls of the runs took most of the bench's build time.
+  bit request_busy = 0;
+  bit request_write;
+  bit [11:0] request_address;
+  bit [31:0] request_data;
+  bit request_keep;
+  bit request_check;
+  bit [31:0] response_data;
+
   task automatic cfg_transfer(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] read_data,
-                              input bit keep = 1'b0);
+                              input bit keep = 1'b0, input bit check = 1'b0);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_keep = keep;
+    request_check = check;
+    request_busy = 1;
+    wait (!request_busy);
+    read_data = response_data;
+  endtask
+
+  initial forever begin
     int edges;
     int expected_edges;
     realtime ack_time;
+    wait (request_busy);
     @(negedge cfg_clk);
     cfg_holding = 0;
     cfg_req = 1;
-    cfg_we = write;
-    cfg_addr = address;
-    cfg_wdata = write ? data : $urandom;
-    expected_edges = is_table(address) ? 4 : 2;
+    cfg_we = request_write;
+    cfg_addr = request_address;
+    cfg_wdata = request_write ? request_data : $urandom;
+    expected_edges = is_table(request_address) ? 4 : 2;
     edges = 0;
     do begin
       @(negedge cfg_clk);
       edges++;
       if (edges > 200) begin
-        fail($sformatf("no cfg_ack for address %h", address));
+        fail($sformatf("no cfg_ack for address %h", request_address));
         break;
       end
     end while (!cfg_ack);
-    read_data = cfg_rdata;
+    response_data = cfg_rdata;
     ack_time = $realtime - 20.0;
     if (edges != expected_edges && !cfg_late_ack_allowed) begin
       ack_timing_errors++;
       if (ack_timing_errors <= 3)
-        fail($sformatf("cfg_ack for address %h after %0d edges, expected %0d", address, edges, expected_edges));
+        fail($sformatf("cfg_ack for address %h after %0d edges, expected %0d", request_address, edges, expected_edges));
     end
     transfers++;
-    if (write) begin
-      model.register_write(address, data, ack_time);
-      if (address == REG_STATUS) begin
-        status_expected &= ~data[3:0];
+    if (request_write) begin
+      model.register_write(request_address, request_data, ack_time);
+      if (request_address == REG_STATUS) begin
+        status_expected &= ~request_data[3:0];
         status_changed = $realtime;
       end
-      if (address == REG_IRQ_ENABLE) status_changed = $realtime;
+      if (request_address == REG_IRQ_ENABLE) status_changed = $realtime;
     end
-    if (keep) begin
+    if (request_keep) begin
       // held through the next edge; dropped at the falling edge after it unless a new transfer took over
       cfg_holding = 1;
       fork
@@ -591,7 +613,9 @@ module ldim_tb;
       cfg_we = 0;
       cfg_wdata = 0;
     end
-  endtask
+    if (request_check) check_read(request_address, response_data);
+    request_busy = 0;
+  end
 
   task automatic reg_write(bit [11:0] address, bit [31:0] data, bit keep = 1'b0);
     bit [31:0] ignored;
@@ -615,10 +639,18 @@ module ldim_tb;
 
   int row_cycles = 0;
 
-  task automatic check_register(bit [11:0] address, input bit keep = 1'b0);
-    bit [31:0] value;
+  // Address lists are queues, so the loops over them stay loops. The simulator unrolls a loop of a
+  // few constant steps, and with the transfer task inlined in every step the runs took minutes to build.
+  typedef bit [11:0] address_list_t[$];
+
+  function automatic address_list_t register_span(bit [11:0] first, bit [11:0] last);
+    address_list_t span;
+    for (int a = first; a <= last; a++) span.push_back(12'(a));
+    return span;
+  endfunction
+
+  function automatic void check_read(bit [11:0] address, bit [31:0] value);
     bit [31:0] wanted;
-    reg_read(address, value, keep);
     if (address == REG_ROW_CYCLES) begin
       row_cycles = value;
       if (model.grids_built == 0 && value != 0) fail($sformatf("ROW_CYCLES %0d before any grid row", value));
@@ -628,6 +660,12 @@ module ldim_tb;
       wanted = expected_register(address);
       if (value != wanted) fail($sformatf("register %h reads %h, expected %h", address, value, wanted));
     end
+  endfunction
+
+  // the read is compared in the requester process, as it returns
+  task automatic check_register(bit [11:0] address, input bit keep = 1'b0);
+    bit [31:0] value;
+    cfg_transfer(0, address, 32'd0, value, keep, 1'b1);
   endtask
 
   task automatic check_status(bit [3:0] wanted);
@@ -650,8 +688,7 @@ module ldim_tb;
   endtask
 
   task automatic load_tables(int curve = CURVE_GAMMA);
-    for (int t = 0; t < 3; t++)
-      for (int a = 0; a < 512; a++) reg_write(COEF_BASE + 12'(t * 512 + a), coefficient_word(t, a), 1'b1);
+    for (int i = 0; i < 1536; i++) reg_write(COEF_BASE + 12'(i), coefficient_word(i / 512, i % 512), 1'b1);
     for (int s = 0; s < 256; s++) reg_write(CURVE_BASE + 12'(s), curve_word(s, curve), s < 255);
   endtask
 
@@ -972,13 +1009,14 @@ module ldim_tb;
   // with a request held across the release, and the pixel reset with the video running through it.
   task automatic run_resets();
     bit [31:0] value;
+    address_list_t addresses;
     ready_mode = READY_UNTIL;
     ready_after = 100;
     video_idle(64);
     video_frame(0);
     video_frame(1, 160);
     video_frame(2);
-    video_frame(3);
+    video_frame(3, 320);
     video_frame(4);
     video_frame(5, 40);
     power_on();
@@ -1012,7 +1050,8 @@ module ldim_tb;
         if (value != 32'h80) fail($sformatf("BLEND reads %h after cfg reset", value));
       end
     join
-    for (int a = 0; a < 14; a++) check_register(12'(a), a < 13);
+    addresses = register_span(REG_ID, REG_ROW_CYCLES);
+    foreach (addresses[i]) check_register(addresses[i], i < addresses.size() - 1);
     for (int a = 0; a < 1792; a += 61) check_register(CURVE_BASE + 12'(a));
     check_status(0);
 
@@ -1064,22 +1103,20 @@ module ldim_tb;
   // every register and table word, back-to-back transfers, write-one-to-clear
   task automatic run_register_port();
     int table_errors;
-    bit [11:0] unused[8];
-    bit [31:0] patterns[4];
+    address_list_t addresses;
+    bit [31:0] patterns[$];
     bit [31:0] table_data[1792];
     bit [31:0] value;
-    unused = '{12'h00E, 12'h00F, 12'h010, 12'h0FF, 12'h2FF, 12'hA00, 12'hBFF, 12'hFFF};
-    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    addresses = register_span(REG_ID, 12'h00F);
+    addresses = {addresses, 12'h00E, 12'h00F, 12'h010, 12'h0FF, 12'h2FF, 12'hA00, 12'hBFF, 12'hFFF};
+    patterns = {32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
     ready_mode = READY_HIGH;
     power_on();
     repeat (4) @(posedge cfg_clk);
-    for (int a = 0; a < 16; a++) check_register(12'(a), 1'b1);
-    foreach (unused[i]) check_register(unused[i], 1'b1);
+    foreach (addresses[i]) check_register(addresses[i], 1'b1);
     foreach (patterns[p]) begin
-      for (int a = 0; a < 16; a++) reg_write(12'(a), patterns[p], 1'b1);
-      foreach (unused[i]) reg_write(unused[i], patterns[p], 1'b1);
-      for (int a = 0; a < 16; a++) check_register(12'(a), 1'b1);
-      foreach (unused[i]) check_register(unused[i], 1'b1);
+      foreach (addresses[i]) reg_write(addresses[i], patterns[p], 1'b1);
+      foreach (addresses[i]) check_register(addresses[i], 1'b1);
     end
     reg_write(REG_CTRL, 0);
 
@@ -1186,7 +1223,7 @@ module ldim_tb;
     limit = 80ms;
     if ($value$plusargs("test=%s", name)) begin
       if (name == "workload") limit = 60ms;
-      if (name == "resets") limit = 90ms;
+      if (name == "resets") limit = 70ms;
       if (name == "register_port") limit = 2ms;
     end
     #(limit);
