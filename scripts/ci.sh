@@ -2,6 +2,7 @@
 # every step runs; the last line counts them
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.result
 passed=0
 failed=0
 failures=()
@@ -11,23 +12,39 @@ step() {
     shift
     local started=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - started)) s)"
+        echo "PASS $name ($((SECONDS - started)) s)" > "build/ci/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - started)) s)"
-        tail -25 "build/ci/$name.log"
+        echo "FAIL $name ($((SECONDS - started)) s)" > "build/ci/$name.result"
     fi
 }
 
-step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
-step flow scripts/ci_flow.sh
-step scan-check make --no-print-directory check-scan-placed
-step scan-sim make --no-print-directory scan-sim SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
-step scan-sim-case make --no-print-directory scan-sim-case SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
-step reset-sim make --no-print-directory reset-sim
-step reset-sim-case make --no-print-directory reset-sim-case
+# the sign-off groups that need only the sources run beside the layout steps, which use 4 threads
+step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mutants --out build/signoff-function &
+(
+    step flow env THREADS=4 scripts/ci_flow.sh
+    step scan-check make --no-print-directory check-scan-placed
+    step scan-sim make --no-print-directory scan-sim SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
+    step scan-sim-case make --no-print-directory scan-sim-case SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
+) &
+(
+    step reset-sim make --no-print-directory reset-sim
+    step reset-sim-case make --no-print-directory reset-sim-case
+    step sram-model make --no-print-directory sram-model
+    step sram-model-case make --no-print-directory sram-model-case
+) &
+wait
+
+for name in function flow scan-check scan-sim scan-sim-case reset-sim reset-sim-case sram-model sram-model-case; do
+    result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
+    echo "$result"
+    if [[ $result == PASS* ]]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -25 "build/ci/$name.log"
+    fi
+done
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
