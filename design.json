@@ -47,7 +47,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 70,
     "plusargs": ["+test=workload", "+test=frame_errors", "+test=resets", "+test=register_port"]
   },
   "spec": "doc/plan.rst",

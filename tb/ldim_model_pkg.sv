@@ -286,6 +286,7 @@ package ldim_model_pkg;
     int sending;
     int pending;
     int receive_position;
+    bit link_held;
     int skips;
     int good_frames;
     bit enable_taken;
@@ -309,6 +310,7 @@ package ldim_model_pkg;
       level_runs = 0;
       first_runs = 0;
       edges_ambiguous = 0;
+      link_held = 0;
       context_main = new();
       context_other = new();
       for (int a = 0; a < 16; a++) registers[a] = register_reset(a[11:0]);
@@ -617,7 +619,7 @@ package ldim_model_pkg;
     endfunction
 
     function void try_start();
-      if (sending < 0 && pending >= 0) begin
+      if (!link_held && sending < 0 && pending >= 0) begin
         sending = pending;
         pending = -1;
         receive_position = 0;
@@ -640,12 +642,19 @@ package ldim_model_pkg;
       return problem;
     endfunction
 
-    // the streamer stops and the newest set goes again from zone 0
+    // the streamer stops, and after the release the newest set goes again from zone 0
     function void link_reset();
+      link_held = 1;
       sending = -1;
       receive_position = 0;
       if (levels_valid) pending = sets.size() - 1;
-      try_start();
+    endfunction
+
+    // No stream starts in a clock in which the level unit starts or runs. A release that reaches the
+    // sequencer in the clock of the level start leaves the set pending, and the new set supersedes it.
+    function void link_release(bit at_level_start);
+      link_held = 0;
+      if (!at_level_start) try_start();
     endfunction
 
     // One loop over the grid positions, and neighbour loops bounded by the position, so the simulator

@@ -8,6 +8,7 @@ module ldim_tb;
   localparam int VSYNC_CLOCKS = 3000;
   localparam int SETTLE_NS = 4000;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int STATUS_TRIALS = 24;
 
   // clocks and resets
   logic pix_clk;
@@ -225,6 +226,7 @@ module ldim_tb;
   bit history_hsync [HISTORY];
   bit history_vsync [HISTORY];
   bit history_compensated [HISTORY];
+  bit history_loose [HISTORY];
   int history_epoch [HISTORY];
   int history_line [HISTORY];
   int history_column [HISTORY];
@@ -232,6 +234,8 @@ module ldim_tb;
   int video_line = 0;
   int video_column = 0;
   longint next_edge_cycle = 0;
+  int loose_epoch = -1;
+  longint loose_pixels = 0;
   longint input_lines = 0;
   longint input_frames = 0;
   longint last_input_rise = 0;
@@ -248,6 +252,8 @@ module ldim_tb;
     int odd_length_a;
     int odd_line_b;
     int odd_length_b;
+    int short_first;
+    int short_last;
   } frame_plan_t;
 
   localparam int PHASE_NONE = 0;
@@ -261,13 +267,16 @@ module ldim_tb;
   int phase = 0;
   int phase_count = 0;
   int line_length = 0;
+  longint line_end_cycle = 0;
   int pulse = 0;
   longint idle_cycles = 0;
   event video_tick;
 
+  // every other line from short_first to short_last is 958 clocks long
   function automatic void video_frame(int id, int lines = 1080, int leading = LEADING_BLANK,
                                       int odd_line_a = -1, int odd_length_a = 960,
-                                      int odd_line_b = -1, int odd_length_b = 960);
+                                      int odd_line_b = -1, int odd_length_b = 960,
+                                      int short_first = -1, int short_last = -1);
     frame_plan_t entry;
     entry.id = id;
     entry.lines = lines;
@@ -276,6 +285,8 @@ module ldim_tb;
     entry.odd_length_a = odd_length_a;
     entry.odd_line_b = odd_line_b;
     entry.odd_length_b = odd_length_b;
+    entry.short_first = short_first;
+    entry.short_last = short_last;
     plan.push_back(entry);
   endfunction
 
@@ -289,6 +300,8 @@ module ldim_tb;
     entry.odd_length_a = 0;
     entry.odd_line_b = -1;
     entry.odd_length_b = 0;
+    entry.short_first = -1;
+    entry.short_last = -1;
     plan.push_back(entry);
   endfunction
 
@@ -365,6 +378,10 @@ module ldim_tb;
     line_length = 960;
     if (line == current.odd_line_a) line_length = current.odd_length_a;
     if (line == current.odd_line_b) line_length = current.odd_length_b;
+    if (current.short_first >= 0 && line >= current.short_first && line <= current.short_last
+        && (line - current.short_first) % 2 == 0)
+      line_length = 958;
+    line_end_cycle = pix_cycle + 2 + line_length;
     if (line == current.lines - 1) next_edge_cycle = pix_cycle + 2 + line_length + LINE_BLANK;
   endfunction
 
@@ -395,6 +412,7 @@ module ldim_tb;
     history_hsync[slot] = hsync;
     history_vsync[slot] = vsync;
     history_compensated[slot] = model_running && model.context_main.grid_valid;
+    history_loose[slot] = model_running && model.frames_seen == loose_epoch;
     history_epoch[slot] = model.frames_seen;
     history_line[slot] = video_line;
     history_column[slot] = video_column;
@@ -468,6 +486,10 @@ module ldim_tb;
 
   function automatic void check_data(int slot);
     bit [59:0] wanted;
+    if (history_loose[slot]) begin
+      if (history_de[slot]) loose_pixels += 2;
+      return;
+    end
     if (history_data[slot] == history_other[slot]) begin
       wanted = history_data[slot];
     end else begin
@@ -512,6 +534,7 @@ module ldim_tb;
   int acks = 0;
   int ack_timing_errors = 0;
   bit previous_ack = 0;
+  bit [7:0] irq_history = 0;
   realtime cfg_reset_release = 0;
   int transfers = 0;
 
@@ -522,6 +545,7 @@ module ldim_tb;
       if (!cfg_ack && cfg_rdata != 0) fail($sformatf("cfg_rdata %h without cfg_ack", cfg_rdata));
       if (cfg_ack && previous_ack) fail("cfg_ack high for two cycles");
       if (cfg_ack) acks++;
+      irq_history = {irq_history[6:0], cfg_irq};
       if ($realtime - status_changed > SETTLE_NS && $realtime - cfg_reset_release > SETTLE_NS
           && cfg_irq != irq_expected())
         fail($sformatf("cfg_irq %b, expected %b (STATUS %b, IRQ_ENABLE %b)", cfg_irq, irq_expected(),
@@ -784,17 +808,33 @@ module ldim_tb;
     $display("[%0t] cfg_rst_n released", $realtime);
   endtask
 
-  task automatic link_reset(int cycles, bit ready_at_release);
+  task automatic link_hold();
     #9.2;
     led_rst_n = 0;
     model.link_reset();
     hold_pending = 0;
     $display("[%0t] led_rst_n asserted", $realtime);
+  endtask
+
+  task automatic link_reset(int cycles, bit ready_at_release);
+    link_hold();
     repeat (cycles) @(posedge led_clk);
     if (ready_at_release) ready_mode = READY_HIGH;
     #4.4;
     led_rst_n = 1;
+    model.link_release(1'b0);
     $display("[%0t] led_rst_n released", $realtime);
+  endtask
+
+  // The release of a held link reset goes in one clock after the rising edge that samples the leading
+  // edge of the frame. It takes two clocks through its synchronizer, and the level unit starts two
+  // clocks after that sample, so both reach the sequencer in the same clock.
+  task automatic link_release_at_level_start(int frame);
+    wait (video_frame_index == frame);
+    #(pix_period + 1.0);
+    led_rst_n = 1;
+    model.link_release(1'b1);
+    $display("[%0t] led_rst_n released in the clock after the leading edge of frame %0d", $realtime, frame);
   endtask
 
   // release of the power-on resets, each at its own time
@@ -864,6 +904,7 @@ module ldim_tb;
              output_pixels, compensated_pixels);
     $display("link: %0d words in %0d sets, %0d skipped; model: %0d first runs, %0d filtered runs",
              words_received, model.sets.size(), model.skips, model.first_runs, model.level_runs);
+    if (loose_pixels > 0) $display("%0d pixels not compared in the frame of a table write", loose_pixels);
     $display("gains: %0d above 1, %0d below 1, %0d at gain_max, %0d clipped", model.context_main.gains_above,
              model.context_main.gains_below, model.context_main.gains_limited, model.context_main.pixels_clipped);
     if (failures == 0) $display("BENCH PASS");
@@ -875,6 +916,60 @@ module ldim_tb;
     if (model.sending >= 0 || model.pending >= 0)
       fail($sformatf("%s: level set %0d still due on the link (%0d words of it received)", when,
                      model.sending >= 0 ? model.sending : model.pending, model.receive_position));
+  endtask
+
+  // Trials of a STATUS write of 1 against a line-length event. cfg_irq rises at the edge that sets the
+  // bit, so a rise in the cfg_ack cycle of the write shows that the event and the clear met there, and
+  // the bit must then stay set. The write moves one cycle later at each trial, over a range of offsets
+  // from the end of the line that holds the event's arrival.
+  task automatic status_clear_trials(int frame, int first_line, int trials, int first_offset, int offsets);
+    int met;
+    met = 0;
+    for (int k = 0; k < trials; k++) begin
+      realtime line_end;
+      bit [1:0] irq;
+      string outcome;
+      wait_video(frame, first_line + 2 * k);
+      line_end = pix_cycle_time + (line_end_cycle - pix_cycle) * pix_period;
+      do @(negedge cfg_clk); while ($realtime + 100.0 < line_end + (first_offset + k % offsets) * CFG_PERIOD_NS);
+      reg_write(REG_STATUS, 32'h8);
+      #1.0;
+      irq = irq_history[1:0];
+      if (irq[1]) begin
+        outcome = "an earlier cycle, bit cleared";
+      end else if (irq[0]) begin
+        outcome = "the same cycle, bit kept";
+        met++;
+        status_expected |= 4'b1000;
+      end else begin
+        outcome = "a later cycle, bit set again";
+        status_expected |= 4'b1000;
+      end
+      status_changed = $realtime;
+      $display("[%0t] STATUS clear acknowledged %0.1f ns after a short line ends: event in %s", $realtime,
+               $realtime - 20.0 - line_end, outcome);
+      repeat (25) @(posedge cfg_clk);
+      check_status(status_expected);
+      if (status_expected[3]) clear_status(4'b1000);
+    end
+    $display("STATUS clear and line-length event in the same cycle: %0d of %0d trials", met, trials);
+    if (met == 0) fail("no STATUS clear met its event in the same cycle");
+  endtask
+
+  // new coefficient words for v = 1 and a new curve, written while the engine computes grid row 52,
+  // which reads them. Row 52 starts at line 505 and takes 5,428 clocks.
+  task automatic table_write_in_row(int frame, int curve);
+    wait_video(frame, 505);
+    loose_epoch = model.frames_seen;
+    for (int i = 0; i < 39; i++) begin
+      bit [31:0] word;
+      word = coefficient_word(i / 13, 13 + i % 13);
+      reg_write(COEF_BASE + 12'((i / 13) * 512 + 13 + i % 13), {1'b0, word[31:17], 1'b0, word[15:1]}, 1'b1);
+    end
+    for (int s = 0; s < 256; s++) reg_write(CURVE_BASE + 12'(s), curve_word(s, curve), s < 255);
+    if (video_frame_index != frame || video_line > 510)
+      fail($sformatf("the table writes lasted until line %0d, beyond grid row 52", video_line));
+    $display("[%0t] tables written during grid row 52 of frame %0d", $realtime, frame);
   endtask
 
   // runs
@@ -943,7 +1038,7 @@ module ldim_tb;
     video_frame(0);
     video_frame(1, 60, LEADING_BLANK, 5, 958, 15, 1030);
     video_frame(2, 0, 23000);
-    video_frame(3, 3050);
+    video_frame(3, 3050, .short_first(1100), .short_last(1100 + 2 * (STATUS_TRIALS - 1)));
     video_frame(4, 40);
     power_on();
 
@@ -985,6 +1080,10 @@ module ldim_tb;
     clear_status(4'b0010);
     ready_mode = READY_HIGH;
 
+    // STATUS clears against the line-length events of short lines
+    status_clear_trials(3, 1100, STATUS_TRIALS, 5, 6);
+    check_status(4'b0000);
+
     // missing vertical sync raised, cleared and raised again while no frame starts
     wait_video(3, 1490);
     check_status(4'b0100);
@@ -1006,9 +1105,14 @@ module ldim_tb;
   endtask
 
   // each domain's reset alone in mid-traffic. The link reset comes with the FIFO full, the register reset
-  // with a request held across the release, and the pixel reset with the video running through it.
+  // with a request held across the release, and the pixel reset with the video running through it and
+  // the link stalled on an offered word. Then a table write while the grid is computed, a link reset
+  // released in the clock in which the level unit starts, and a late frame of 1,081 lines.
   task automatic run_resets();
     bit [31:0] value;
+    realtime acked;
+    int ack_edge;
+    int good_frames;
     address_list_t addresses;
     ready_mode = READY_UNTIL;
     ready_after = 100;
@@ -1016,27 +1120,29 @@ module ldim_tb;
     video_frame(0);
     video_frame(1, 160);
     video_frame(2);
-    video_frame(3, 320);
-    video_frame(4);
+    video_frame(3);
+    video_frame(4, 1081);
     video_frame(5, 40);
     power_on();
     load_tables();
     configure(.blend(32'h60), .spread(32'd11));
     enable(1);
 
-    // driver link
+    // driver link, stalled again after 300 words of the resent set
     wait_video(1, 20);
     if (words_received != 100) fail($sformatf("%0d words before the stall, expected 100", words_received));
     check_register(REG_STATE);
-    link_reset(5, 1'b1);
+    ready_after = 400;
+    link_reset(5, 1'b0);
     wait_video(1, 40);
-    expect_link_idle("after the link reset");
-    if (words_received != 100 + ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 100 + ZONES));
+    if (words_received != 400) fail($sformatf("%0d words received, expected 400", words_received));
+    if (model.sending < 0) fail("model: the resent set is not held on the link");
     check_state();
     check_status(0);
 
-    // register port
-    wait_video(1, 60);
+    // register port. The release takes two edges through the synchronizer, so the held read starts
+    // at the third rising edge after it and is acknowledged at the fourth.
+    wait_video(1, 50);
     fork
       config_reset(9);
       begin
@@ -1045,8 +1151,11 @@ module ldim_tb;
         cfg_late_ack_allowed = 1;
         reg_read(REG_BLEND, value);
         cfg_late_ack_allowed = 0;
+        acked = $realtime - 20.0;
+        ack_edge = int'((acked - (cfg_reset_release - 3.3)) / CFG_PERIOD_NS);
         if ($realtime < cfg_reset_release) fail("a transfer was acknowledged during cfg reset");
-        if ($realtime - cfg_reset_release > 240.0) fail("the held request did not start at the release");
+        if (ack_edge != 4)
+          fail($sformatf("the held request was acknowledged at rising edge %0d after the release, expected 4", ack_edge));
         if (value != 32'h80) fail($sformatf("BLEND reads %h after cfg reset", value));
       end
     join
@@ -1055,9 +1164,17 @@ module ldim_tb;
     for (int a = 0; a < 1792; a += 61) check_register(CURVE_BASE + 12'(a));
     check_status(0);
 
+    // the register reset cleared enable, so set it again with other settings before the pixel resets,
+    // which must not bring back the reset values. The tables stay, because the engine still runs.
+    configure(.blend(32'hFF), .temporal(32'h1FF), .level_min(32'h400), .spread(32'd13),
+              .gain_max(32'h1800), .clip(32'h0080_0380));
+    enable(1);
+    if (video_frame_index != 1 || video_line >= 100) fail("the settings were not written again before line 100");
+
     // pixel domain, once long and once for two clocks in mid-line, shorter than the pixel pipeline
     wait_video(1, 100);
     pixel_reset(37);
+    ready_mode = READY_HIGH;
     wait_video(1, 110);
     check_state();
     check_status(0);
@@ -1067,37 +1184,46 @@ module ldim_tb;
     wait_video(1, 120);
     check_state();
     check_status(0);
+    if (words_received != 400) fail($sformatf("%0d words received by the pixel resets, expected 400", words_received));
 
-    // the register reset cleared enable, so set it again with other settings and the identity curve
     wait_video(2, 20);
     check_state();
     check_status(0);
     if (model.context_main.grid_valid) fail("model: grid valid in the frame after the resets");
-    load_tables(CURVE_IDENTITY);
-    configure(.blend(32'hFF), .temporal(32'h1FF), .level_min(32'h400), .spread(32'd13),
-              .gain_max(32'h1800), .clip(32'h0080_0380));
-    enable(1);
     wait_video(3, 20);
     check_state();
     check_status(0);
-    expect_link_idle("after enable was set again");
     if (model.first_runs != 2) fail($sformatf("%0d first level runs, expected 2", model.first_runs));
     if (!model.context_main.grid_valid) fail("model: no compensation in the frame after the measured frame");
-
-    // a pixel reset alone while compensating with programmed settings: the settings in the registers,
-    // not their reset values, must be in force once the levels are measured again
-    wait_video(3, 300);
-    pixel_reset(37);
-    wait_video(4, 20);
-    check_state();
-    check_status(0);
-    if (model.context_main.grid_valid) fail("model: grid valid in the frame after a pixel reset");
-    wait_video(5, 20);
-    check_state();
-    check_status(0);
-    if (model.first_runs != 3) fail($sformatf("%0d first level runs, expected 3", model.first_runs));
-    if (!model.context_main.grid_valid) fail("model: no compensation after the pixel reset");
     if (model.taken.gain_max != 32'h1800) fail("model: the programmed gain_max is not in force after the pixel reset");
+
+    // tables written while compensating: only this frame may differ, the next uses the new tables
+    table_write_in_row(3, CURVE_IDENTITY);
+    wait_video(3, 1000);
+    expect_link_idle("before the link reset");
+
+    // link held across the leading edge and released as the level unit starts, so the set it held
+    // is superseded by the new one
+    wait_video(3, 1070);
+    link_hold();
+    link_release_at_level_start(4);
+    wait_video(4, 30);
+    check_state();
+    check_status(0);
+    expect_link_idle("after the release at the level start");
+    if (model.skips != 1) fail($sformatf("model: %0d skipped sets, expected 1", model.skips));
+    if (model.level_runs != 1) fail($sformatf("model: %0d filtered level runs, expected 1", model.level_runs));
+    if (words_received != 400 + 2 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 2 * ZONES));
+    good_frames = model.good_frames;
+
+    // late at its 1,081st line, then a leading edge and no missing error
+    wait_video(5, 20);
+    check_status(4'b0010);
+    clear_status(4'b0010);
+    check_state();
+    if (model.good_frames != good_frames || model.level_runs != 1 || model.sets.size() != 3)
+      fail("model: a level update after the late frame");
+    if (!model.context_main.grid_valid) fail("model: no compensation after the late frame");
   endtask
 
   // every register and table word, back-to-back transfers, write-one-to-clear
@@ -1223,7 +1349,6 @@ module ldim_tb;
     limit = 80ms;
     if ($value$plusargs("test=%s", name)) begin
       if (name == "workload") limit = 60ms;
-      if (name == "resets") limit = 70ms;
       if (name == "register_port") limit = 2ms;
     end
     #(limit);
