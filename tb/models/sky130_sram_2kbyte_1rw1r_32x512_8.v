@@ -1,6 +1,8 @@
 // cycle model of the kit's dual-port SRAM: inputs are sampled at the rising edge, writes and reads
 // act at the falling edge, and read data is unknown from the rising edge until the next read. The
-// kit's own model gives the same cycle behaviour with delayed events, which slow the testbench.
+// kit's own model gives the same cycle behaviour with delayed events, except for a read on the very
+// edge of a write of its word, where it returns the old or new word by the simulator's event order
+// and this model returns the old word.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
   input         csb0,
