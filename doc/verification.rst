@@ -30,6 +30,21 @@ that moves from frame to frame, a grey ramp, small saturated highlights and
 colour bars, so the zone levels differ widely. Data is not 0 during blanking,
 so the 0 that ``vout_data`` must carry there is checked.
 
+Register transfers are driven by one requester process, which the run's
+steps call, and every read that is checked is compared in that process as it
+returns.
+
+The SRAMs are simulated with the cycle models of ``tb/models``. ``make
+sram-model`` runs these beside the kit's SRAM models on random traffic on both
+ports, including same-word writes and reads between ``cfg_clk`` and
+``pix_clk`` at the same and nearby edges, and every read matched (run of
+627d5e5, 1 M ``pix_clk`` cycles, run record *SRAM cycle models against the
+kit's models*). They
+differ only for a read on the very falling edge of the write of its word,
+where the kit's model returns the old or the new word by the simulator's event
+order and the cycle model returns the old word. The testbench never brings a
+write and a read of the same word within 40 ns of each other.
+
 The model takes every input clock as the block samples it. It runs the frame
 checks, accumulates the statistics, and at each leading edge takes the
 configuration, runs the level unit when the frame was error-free, keeps the
@@ -105,33 +120,46 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        saturation of the column counter), an early vertical sync after 60
        lines, a duplicate vertical sync 23,000 clocks after the one before, then
        a frame of 3,050 lines without vertical sync, which is late at its
-       1,081st line and missing at 1,500,000 and 3,000,000 clocks. The link is
-       stalled from before the only level set until the late error. The
-       settings saturate the arithmetic: SPATIAL 0x0030_60C0, SPREAD 10,
-       GAIN_MAX 0xFFFF, CLIP 0x00FF_0040 and the split curve.
+       1,081st line and missing at 1,500,000 and 3,000,000 clocks. In that
+       frame every other line from line 1,100 to 1,146 is 958 clocks long, and
+       a write of 1 to STATUS bit 3 follows each, acknowledged 5 to 11
+       ``cfg_clk`` cycles after the line ends. The link is stalled from before
+       the only level set until the late error. The settings saturate the
+       arithmetic: SPATIAL 0x0030_60C0, SPREAD 10, GAIN_MAX 0xFFFF, CLIP
+       0x00FF_0040 and the split curve.
      - Each STATUS bit as it is raised, ``cfg_irq`` with the bit enabled and
        masked, write-one-to-clear. No level update after any erroneous frame,
        and the pixels during and after the errors compensated from the one set.
        The missing error is raised, cleared and raised again while no frame
        starts. The clamp of the spatial filter, the engine and the curve, and
-       soft-clip inputs above 8,192, all seen in the pixels.
-     - "Frame checks", R6, S3
+       soft-clip inputs above 8,192, all seen in the pixels. STATUS after each
+       of the 24 clears, and at least one clear in the cycle of its event.
+     - "Frame checks", "Where requests meet", R6, S3
    * - ``resets``
      - Each reset alone in mid-frame: ``led_rst_n`` with the link stalled and
-       the FIFO full, and ``led_ready`` high at the release; ``cfg_rst_n`` with
-       a register read held across the release; ``pix_rst_n`` for 37 clocks with
-       the video running, and again for two clocks in mid-line. Then ``enable``
-       is set again with other settings and the identity curve, and
-       ``pix_rst_n`` is pulsed alone once more while those settings compensate.
-     - The set resent from zone 0 after the link reset. Registers at reset values
-       and tables kept after the register reset. Unity gain and a silent link
-       until the frame after the first measured frame, FRAMES and ROW_CYCLES 0,
-       a first level run without the temporal term, and no STATUS bit from any
-       reset. No pixel from before the short pixel reset appears after it.
-       After the last pixel reset the frame that follows the next measured
-       frame is compensated with the settings in the registers, not their reset
-       values.
-     - "Start-up and reset", R4, R5, S1, S2
+       the FIFO full, after which the resent set stalls again after 300 words;
+       ``cfg_rst_n`` with a register read held across the release, after which
+       ``enable`` is set again with other settings; ``pix_rst_n`` for 37 clocks
+       with the video running and a word offered on the stalled link, and again
+       for two clocks in mid-line. In the first compensated frame after that,
+       39 coefficient words and the whole curve (now the identity curve) are
+       written while the engine computes grid row 52, which reads those
+       coefficient words. ``led_rst_n`` is held across the end of that frame
+       and released in the clock in which the level unit starts. The next frame
+       is late at its 1,081st line and ends there.
+     - The set resent from zone 0 after the link reset. The held read
+       acknowledged at the fourth rising edge after the release. Registers at
+       reset values and tables kept after the register reset. ``led_valid``
+       low from the start of the pixel reset. Unity gain and a silent link until
+       the frame after the first measured frame, FRAMES and ROW_CYCLES 0, a first
+       level run without the temporal term, and no STATUS bit from any reset. No
+       pixel from before the short pixel reset appears after it. The frame that
+       follows the measured frame is compensated with the settings in the
+       registers, not their reset values. The frame after the table writes exact
+       with the new tables. The set held at the link release skipped and the new
+       set sent. The late bit alone from the late frame, and no level update
+       after it.
+     - "Start-up and reset", "Where requests meet", R4, R5, S1, S2
    * - ``register_port``
      - Every register and eight unused addresses read at reset, then written
        with four patterns and read back. Every table word written and read back
@@ -151,6 +179,54 @@ segments, which therefore clamp at 65,535. Neighbouring grid samples then differ
 widely, so the interpolated luminance, and with it the gain, takes almost every
 value between the two. The short pixel reset is shorter than the ten stages of
 the pixel path, so a stage that kept its data through a reset would show it.
+
+Where requests meet
+-------------------
+
+Each case of the section "Where requests meet" of *Cleobury-LDIM interface* is
+driven by one run and checked against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Case
+     - Run
+     - How it is met and checked
+   * - A table write and an engine read of the same word
+     - ``resets``
+     - The writes start at line 505, where grid row 52 starts, and end before
+       line 510, while the row is still computed. Row 52 reads coefficient
+       words 13 to 25 (v = 1) of each table, and the curve words that its
+       samples select. The pixels of that frame are not compared from the first
+       write to the next leading edge (1,103,696 pixels in the run of 1932f58),
+       and the next frame is compared exactly with a grid from the new tables.
+   * - A register write and the configuration capture
+     - ``workload``
+     - Writes acknowledged 31 cycles before, within the last cycle before, and
+       within the first cycle after a leading edge.
+   * - An error event and a write of 1 to its STATUS bit in one cycle
+     - ``frame_errors``
+     - ``cfg_irq`` rises at the edge that sets a STATUS bit, so each clear is
+       judged by ``cfg_irq`` at the ``cfg_ack`` cycle and the cycle before it.
+       A rise in the ``cfg_ack`` cycle shows that event and clear met, and the
+       bit must stay set. In the run of 1932f58, 3 of the 24 clears met their
+       event, for example
+       ``STATUS clear acknowledged 324.5 ns after a short line ends: event in the same cycle, bit kept``.
+   * - A reset of one domain and a handshake in flight
+     - ``resets``
+     - Each reset alone in mid-traffic, as listed under Runs.
+   * - A new level set while the stream is stalled
+     - ``workload``
+     - Three sets while the link is stalled, one of them skipped.
+   * - A link release in the clock in which the level unit starts
+     - ``resets``
+     - The release goes in one clock after the edge that samples the leading
+       edge, and so reaches the sequencer in the clock of the level start. The
+       held set is not started, the new set supersedes it and is counted as
+       skipped. The case ``tests/cases/bench_meetings_missed.sh`` moves the
+       release one clock earlier and the clears after their events, and both
+       runs then fail.
 
 Figures
 -------
@@ -186,6 +262,15 @@ Where the specification leaves a point open, the model takes the reading below.
 - After a link reset the newest set is sent again only while the levels are
   valid.
 - The missing timer runs from the first leading edge after a pixel reset.
+- A reset release takes two clocks through its synchronizer. A register
+  request held across a ``cfg_rst_n`` release therefore starts at the third
+  rising edge of ``cfg_clk`` after it.
+- No stream starts in a clock in which the level unit starts or runs. The level
+  unit starts two clocks after the clock that samples the leading edge, so a
+  link release synchronized in that clock leaves the held set pending, and the
+  new set supersedes it.
+- The frame in which a table is written while ``enable`` is set may show any
+  grid from the write on, and its pixels are not compared from there.
 - A second leading edge within 22,000 clocks of the one before, while the
   blanking sequence still runs, is not specified. The duplicate vertical sync
   of the ``frame_errors`` run comes 23,000 clocks after the one before.
@@ -194,13 +279,18 @@ Run time
 --------
 
 A frame takes 1,104,000 clocks. The sign-off simulates the SRAMs with the cycle
-models of ``tb/models``, and the bench then runs at about 400,000 ``pix_clk``
-cycles a second (5.1 to 5.9 ms of simulated time a second on a loaded machine).
-The late frame and the missing vertical sync share one frame, and the link stall
-and the capture writes share the workload run, to save frames. The times below
-are those of the sign-off run ``--only bench,coverage,mutants`` of this revision,
-whose ``rtl_simulation_s`` was 24.9 s, under the 40 s that gate-level simulation
-and mutation testing allow for.
+models of ``tb/models``, and the bench runs at about 215,000 ``pix_clk`` cycles
+a second on a quiet machine and 150,000 on a loaded one. The design itself takes
+nearly all of that time, and the model and the testbench under a tenth. The late
+frame and the missing vertical sync share one frame, the STATUS clears use its
+lines before the missing error, the link stall and the capture writes share the
+workload run, and the table writes, the link release at the level start and the
+late frame of 1,081 lines follow the pixel resets in the resets run, to save
+frames. The times below are those of the sign-off run
+``--only lock,design,bench,coverage,mutants`` of 1932f58, with the machine
+loaded by other runs (load average 20 to 30 on 15 cores). Its
+``rtl_simulation_s`` was 81.1 s. Run side by side outside the sign-off, the
+four runs took 69 s of CPU time.
 
 .. list-table::
    :header-rows: 1
@@ -209,30 +299,41 @@ and mutation testing allow for.
      - ``pix_clk`` cycles
      - Time
    * - ``workload``
-     - 3.36 M
-     - 8.8 s
+     - 3.38 M
+     - 22.8 s
    * - ``frame_errors``
      - 4.35 M
-     - 9.9 s
+     - 27.6 s
    * - ``resets``
-     - 2.48 M
-     - 6.0 s
+     - 4.67 M
+     - 30.7 s
    * - ``register_port``
      - 0.06 M
-     - 0.2 s
+     - 0.5 s
    * - total
-     - 10.25 M
-     - 24.9 s
+     - 12.44 M
+     - 81.6 s
 
-The ``resets`` run later gained two frames (about 2.2 M cycles) for the pixel
-reset with programmed settings. Alone and on a loaded machine it then took
-12.4 s of CPU time.
+This is over the 40 s that gate-level simulation and mutation testing allow
+for. The runs hold no frame that a listed check does not need. The largest
+single cost is the second missing error, which takes 1.5 M cycles.
+
+The testbench builds in about a minute. The model's grid walk loops over grid
+positions with neighbour loops bounded by the position, and the level run over
+zones, because the simulator unrolls loops of up to 64 constant steps. Before
+that change the walk became one function of 548,000 lines in a 78 MB C++ file,
+and each build of the bench, coverage and mutants took 17 to 18 minutes.
+Register transfers run in one requester process and address lists are queues
+for the same reason, since the transfer task was otherwise inlined at each of
+its calls. The largest C++ file is now 0.9 MB. The run
+``--only lock,design,bench,coverage,mutants`` took 11.3 minutes at 006e27b and
+15.5 minutes at 1932f58, against 28 to 37 minutes in CI before.
 
 Coverage and mutants
 --------------------
 
-The same sign-off run gave the figures below. No code is excluded from
-coverage.
+The sign-off run ``--only lock,design,bench,coverage,mutants`` of 1932f58 gave
+the figures below. No code is excluded from coverage.
 
 .. list-table::
    :header-rows: 1
@@ -241,21 +342,26 @@ coverage.
      - Result
      - Bar
    * - Lines
-     - 98.3% (1,185 of 1,205)
+     - 98.6% (1,188 of 1,205)
      - 90%
    * - Branches
-     - 98.5% (524 of 532)
+     - 98.7% (525 of 532)
      - 90%
    * - Mutants over all modules
-     - 27 of 30 caught
+     - 28 of 30 caught
      - 26
    * - Mutants in control logic
-     - 16 of 20 caught
+     - 18 of 20 caught
      - 14
 
-The mutant figures are those of the run ``--only design,bench,coverage,mutants``
-at commit c7393db, after the reset synchronizers' change moved the draw. The
-run before that change caught 28 of 30 and 17 of 20.
+The run of 006e27b, before the directed tests of "Where requests meet", gave
+the same coverage and caught 27 of 30 and 16 of 20. The link release at the
+level start catches ``level_start`` dropped from the start of a stream
+(``ldim_sequencer.sv`` line 79), the pixel reset with a word offered on the
+stalled link catches ``synced`` of ``u_pix_reset_in_led`` stuck at 1, and the
+exact acknowledge of the request held across the ``cfg_rst_n`` release catches
+``stage`` of ``u_cfg_reset_sync`` stuck at 1 (both ``ldim_reset_sync.sv`` line
+15).
 
 Before the split curve, the saturating settings, the 1,030-clock line and the
 short pixel reset were added, the figures were 97.7% of branches, 25 of 30 and
@@ -276,10 +382,6 @@ The branches not reached are these.
      - a leading edge while the level unit or the blanking rows run
      - the edge would come within 22,000 clocks of the one before, which only
        blanking shorter than the supported minimum gives
-   * - ``ldim_sequencer.sv`` line 120
-     - ``enable`` set, the frame not error-free and no valid levels
-     - no run takes ``enable`` at an edge that closes a frame with an error
-       while no level set exists
    * - ``ldim_statistics.sv`` line 65
      - a line that begins in the clock of a leading edge
      - the supported blanking keeps 24,000 clocks between the two
@@ -288,7 +390,7 @@ The branches not reached are these.
      - none can, because ``credit`` counts the queued and the fetched words
        and stays at two or less
 
-The mutants that survive are these.
+The mutants that survive in the run of 1932f58 are these.
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +399,8 @@ The mutants that survive are these.
      - Why no run catches it
    * - ROW_CYCLES bit 3 stuck at 0 in the status copy (``ldim_status_sync.sv``
        line 66)
-     - every grid row takes exactly 5,428 clocks, whose bit 3 is 0
-   * - ``synced`` of ``u_pix_reset_in_led`` stuck at 1, and ``stage`` of
-       ``u_cfg_reset_sync`` stuck at 1 (``ldim_reset_sync.sv`` line 15)
-     - the reset is then released one or two clocks early, which no port shows
-       while the other stages of the domain still hold their reset
+     - every grid row takes exactly 5,428 clocks, whose bit 3 is 0, and
+       ROW_CYCLES holds the longest row
    * - ``~pix_reset_n`` inverted in the enable of the engine's clock gate
        (``ldim.sv`` line 348)
      - the engine then runs on every clock after reset and stops during it,
@@ -310,14 +409,11 @@ The mutants that survive are these.
    * - ``request`` dropped from the raise of the configuration handshake
        (``ldim_config_sync.sv`` line 53)
      - the copy is then refreshed for two or three more ``cfg_clk`` cycles
-       of each handshake, which shortens the latency of a write within what
-       the specification allows
-   * - ``level_start`` dropped from the start of a stream
-       (``ldim_sequencer.sv`` line 79)
-     - it shows only when the link reset is released, or the stream ends, in
-       the very clock in which the level unit starts
+       of each handshake, while the pixel side may take it. In simulation the
+       copy changes at one edge and is taken whole, so the latency of a write
+       only shortens within what the specification allows
    * - bit 7 of the skip counter stuck at 0 (``ldim_sequencer.sv`` line 219)
-     - 128 skipped sets take more than 128 frames
+     - 128 skipped sets take 130 measured frames, 144 M cycles
 
 Netlist simulations
 -------------------
@@ -439,12 +535,12 @@ bits on each of chains 2 and 5 and none on the others.
 Not covered
 -----------
 
-- An error event and a write of 1 to its STATUS bit in the same cycle.
-- A table write while the engine reads the same word.
-- A frame with a late error and no missing error that ends at 1,081 lines.
-- Wrapping of the FRAMES counters at 65,535, and more than 127 skipped sets.
+- Wrapping of the FRAMES counters at 65,535. The good-frame count needs 65,536
+  error-free frames, 72.4 G ``pix_clk`` cycles, about four days at the
+  bench's speed, and the skip count as many sets.
+- More than 127 skipped sets, which needs 130 measured frames with the link
+  stalled, 144 M cycles or about 11 minutes.
 - Blanking shorter than the supported minimum.
-- A stream that could start in the clock in which the level unit starts.
 - Capture in the scan flip-flops (``scan_en`` low with ``scan_mode`` high).
   Only the shift is simulated.
 - The testbench's own runs on the synthesized and routed netlists beyond the
