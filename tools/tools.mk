@@ -31,3 +31,6 @@ ECO_INPUTS = $(ECO_SCRIPT) tools/eco_slew.tcl
 
 # the project's SRAM models beside the kit's own, which set no time unit
 SRAM_SIM_RUN = $(SIM_EXE) sim --threads 2 --timescale 1ns/1ps --top sram_compare_tb
+
+# build of the testbench as the sign-off builds it, for the bench's failing cases
+BENCH_BUILD_RUN = $(SIM_EXE) verilate
