@@ -110,6 +110,12 @@ check-handoff-case:
 	PNR_RUN="$(PNR_RUN)" tests/cases/handoff_views_altered.sh $(HANDOFF_DIR) $(ROUTED_DEF) \
 	    $(RESULTS)/6_final.odb "$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(HANDOFF_CHECK_DIR)/cases
 
+# the testbench must fail with a link release moved before the level unit's start and with every STATUS
+# clear moved after its event
+.PHONY: bench-meetings-case
+bench-meetings-case:
+	BENCH_BUILD="$(BENCH_BUILD_RUN)" tests/cases/bench_meetings_missed.sh $(BUILD)
+
 # the level rebuilt from clean layout folders to GDS, the layout's own checks, the whole sign-off and the
 # hand-off views, read back.
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.

@@ -31,10 +31,11 @@ step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mu
     step reset-sim-case make --no-print-directory reset-sim-case
     step sram-model make --no-print-directory sram-model
     step sram-model-case make --no-print-directory sram-model-case
+    step bench-meetings-case make --no-print-directory bench-meetings-case
 ) &
 wait
 
-for name in function flow scan-check scan-sim scan-sim-case reset-sim reset-sim-case sram-model sram-model-case; do
+for name in function flow scan-check scan-sim scan-sim-case reset-sim reset-sim-case sram-model sram-model-case bench-meetings-case; do
     result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
     echo "$result"
     if [[ $result == PASS* ]]; then

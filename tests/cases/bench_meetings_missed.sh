@@ -1,9 +1,10 @@
 #!/bin/sh
-# usage: tests/cases/bench_meetings_missed.sh [BUILD]
+# usage: BENCH_BUILD="simulator build command" tests/cases/bench_meetings_missed.sh [BUILD]
 # a copy of the testbench whose link release comes one clock before the level unit starts, and whose
 # STATUS clears all come after their events, must fail the resets and frame_errors runs: the stream
 # then starts before the level run, and no clear meets its event
 set -e
+: "${BENCH_BUILD:?BENCH_BUILD must give the simulator's build command}"
 cd "$(dirname "$0")/../.."
 build=${1:-build}
 copy=$build/bench-meetings-case
@@ -29,7 +30,7 @@ endmodule
 END
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+$BENCH_BUILD --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MULTIDRIVEN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 2 \
     --Mdir $copy/obj --top-module ldim_tb -o bench -Irtl \
     $copy/cells.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
