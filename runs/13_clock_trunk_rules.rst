@@ -77,11 +77,13 @@ before, and the sign-off's own clock and port skew figures rose. The hold
 cells in front of ``u_config_sync`` grew from 73 to 287, those in the video
 timing from 14 to 98, in the spread engine from 10 to 67 and in the pixel path
 from 4 to 49. The repair reported 37 endpoints with hold misses when it began
-(61 before). The cause was not found. The trees stand apart by about as much as
-before (in shift at ff, pix and cfg 0.046 ns apart where they were 0.066 ns),
-and the sampled path into ``u_config_sync.pending[30]`` has +0.451 ns of hold
-slack at ff in shift with a single delay cell. Before the rule is taken again,
-the routed repair's hold misses would be read one mode and corner at a time, to
-see whether the repair answers misses that the sign-off does not show.
+(61 before). Timed one mode and corner at a time, with the kit's minimum-RC
+extraction, the two routed layouts before the repair read the same hold at ff
+to 10 ps:
+worst -0.04 ns in func and -0.02 ns in shift, with -0.12 and -0.08 ns of
+TNS, in both runs. The extra hold cells most likely answer misses that the repair
+sees with both corners loaded and one extraction for both, and that timing one
+corner at a time does not show. Before the rule is taken again, the routed
+repair would time one corner per session.
 
 Not run on this layout: DRC, LVS, power, IR drop and the gate-level runs.
