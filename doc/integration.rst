@@ -10,7 +10,7 @@ place, supply, clock, test and time the block.
 
 .. begin generated run
 
-The figures in the tables of this document come from the whole sign-off of commit 8a53ade (verdict PASS) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
+The figures in the tables of this document come from the whole sign-off of commit 0ccfd5d in its release run (verdict PASS) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
 
 .. end generated run
 
@@ -86,8 +86,8 @@ The reset ports' model slack exceeded the layout's by 0.69 to 2.55 ns.
 The timing models carry no on-chip variation derate. The block was timed with
 5% on cell and net delays, and 10% on the SRAM macros, and the models give the
 figures above only when the chip applies the same derates to them. In a trial
-on the views of 8a53ade without them, the port slacks of the ss model were up
-to 0.36 ns off the layout's.
+on the views of 8a53ade, whose layout the release shares, the port slacks of
+the ss model without the derates were up to 0.36 ns off the layout's.
 
 The reset ports are not compared. The block times them with
 ``set_max_delay -ignore_clock_latency``, which a model can't carry, and the

@@ -172,3 +172,12 @@ this file give the cause and fix of each.
      - 
      - 
      - ``14_sram_model``
+   * - release 1.0 (0ccfd5d), clean checkout, whole sign-off and release run
+     - GDS, whole sign-off and ``--release``: SIGNOFF PASS
+     - +0.403
+     - 0
+     - +0.097
+     - 0 edges short
+     - 0
+     - 338,884
+     - ``15_release``
