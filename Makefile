@@ -77,7 +77,8 @@ HANDOFF_CHECK_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CHECK_DIR=$(abspath $(
 
 .PHONY: check-handoff check-handoff-case
 check-handoff:
-	for view in ldim.lef ldim.gds ldim.v ldim_func.sdc ldim_shift.sdc model.sdc; do \
+	for view in ldim.lef ldim.gds ldim.v $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade)))_func.sdc \
+	        $(firstword $(subst :, ,$(grade)))_shift.sdc $(firstword $(subst :, ,$(grade)))_model.sdc); do \
 	    test -f $(HANDOFF_DIR)/$$view || { echo "no $(HANDOFF_DIR)/$$view, run make handoff"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_CHECK_DIR)
@@ -85,22 +86,26 @@ check-handoff:
 	status=0; \
 	python3 scripts/check_handoff.py abstract $(HANDOFF_DIR)/ldim.lef $(ROUTED_DEF) signoff/ldim.power.toml || status=1; \
 	$(PYTHON_EXE) scripts/check_handoff.py gds $(HANDOFF_DIR)/ldim.gds $(ROUTED_DEF) || status=1; \
-	for mode in func shift; do \
-	    $(HANDOFF_CHECK_ENV) STEP=sdc MODE=$$mode CORNER_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(PNR_RUN) scripts/check_handoff.tcl \
-	        > $(HANDOFF_CHECK_DIR)/sdc_$$mode.log 2>&1; \
-	    python3 scripts/check_handoff.py sdc $(HANDOFF_CHECK_DIR)/sdc_$$mode.log $$mode || status=1; \
-	done; \
 	python3 scripts/check_handoff.py wrapper $(HANDOFF_DIR)/ldim.v $(HANDOFF_CHECK_DIR)/wrapper.v || status=1; \
-	python3 scripts/check_handoff.py constraints $(HANDOFF_DIR)/model.sdc $(HANDOFF_CHECK_DIR)/ports.sdc || status=1; \
-	for entry in $(HANDOFF_CORNERS); do \
-	    corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%%:*}; rc=$${rest#*:}; \
-	    $(HANDOFF_CHECK_ENV) STEP=layout DATABASE=$(RESULTS)/6_final.odb RC_CORNER=$$rc \
-	        CORNER_LIBS="$(CELL_LIB_DIR)/$$lib.lib $(MACRO_LIBS)" $(PNR_RUN) scripts/check_handoff.tcl \
-	        > $(HANDOFF_CHECK_DIR)/layout_$$corner.log 2>&1; \
-	    $(HANDOFF_CHECK_ENV) STEP=model CORNER=$$corner $(PNR_RUN) scripts/check_handoff.tcl \
-	        > $(HANDOFF_CHECK_DIR)/model_$$corner.log 2>&1; \
-	    python3 scripts/check_handoff.py ports $(HANDOFF_CHECK_DIR)/layout_$$corner.log \
-	        $(HANDOFF_CHECK_DIR)/model_$$corner.log $$corner || status=1; \
+	for grade in $(HANDOFF_GRADES); do \
+	    view=$${grade%%:*}; \
+	    for mode in func shift; do \
+	        $(HANDOFF_CHECK_ENV) STEP=sdc VIEW=$$view MODE=$$mode CORNER_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" \
+	            $(PNR_RUN) scripts/check_handoff.tcl > $(HANDOFF_CHECK_DIR)/sdc_$${view}_$$mode.log 2>&1; \
+	        python3 scripts/check_handoff.py sdc $(HANDOFF_CHECK_DIR)/sdc_$${view}_$$mode.log $$view/$$mode || status=1; \
+	    done; \
+	    python3 scripts/check_handoff.py constraints $(HANDOFF_DIR)/$${view}_model.sdc \
+	        $(HANDOFF_CHECK_DIR)/ports_$$view.sdc || status=1; \
+	    for entry in $(HANDOFF_CORNERS); do \
+	        corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%%:*}; rc=$${rest#*:}; \
+	        $(HANDOFF_CHECK_ENV) STEP=layout VIEW=$$view DATABASE=$(RESULTS)/6_final.odb RC_CORNER=$$rc \
+	            CORNER_LIBS="$(CELL_LIB_DIR)/$$lib.lib $(MACRO_LIBS)" $(PNR_RUN) scripts/check_handoff.tcl \
+	            > $(HANDOFF_CHECK_DIR)/layout_$${view}_$$corner.log 2>&1; \
+	        $(HANDOFF_CHECK_ENV) STEP=model VIEW=$$view CORNER=$$corner $(PNR_RUN) scripts/check_handoff.tcl \
+	            > $(HANDOFF_CHECK_DIR)/model_$${view}_$$corner.log 2>&1; \
+	        python3 scripts/check_handoff.py ports $(HANDOFF_CHECK_DIR)/layout_$${view}_$$corner.log \
+	            $(HANDOFF_CHECK_DIR)/model_$${view}_$$corner.log $$view/$$corner || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -116,14 +121,14 @@ check-handoff-case:
 bench-meetings-case:
 	BENCH_BUILD="$(BENCH_BUILD_RUN)" tests/cases/bench_meetings_missed.sh $(BUILD)
 
-# the level rebuilt from clean layout folders to GDS, the layout's own checks, the whole sign-off and the
-# hand-off views, read back.
+# the level rebuilt from clean layout folders to GDS, the layout's own checks, the whole sign-off of each
+# grade on that one layout, the clock report on the sign-off's extraction, and the hand-off views, read back.
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the record of the main figures, for a commit.
 signoff:
 	rm -rf $(MACRO_DIR) $(SYNTH_DIR)/stamp.* $(SYNTH_DIR)/stages $(FINAL_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs \
 	    $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/cts.* \
-	    $(FLOW_DIR)/grt.* $(FLOW_DIR)/route.* $(FLOW_DIR)/eco.* $(BUILD)/signoff
+	    $(FLOW_DIR)/grt.* $(FLOW_DIR)/route.* $(FLOW_DIR)/eco.* $(BUILD)/signoff $(BUILD)/signoff-90
 	$(MAKE) --no-print-directory finish
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
@@ -133,6 +138,8 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run signoff/ldim.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ldim.toml -D grade=90 --out $(BUILD)/signoff-90 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory report-clocks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status

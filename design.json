@@ -54,7 +54,7 @@
   "model": "tb/ldim_model_pkg.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ldim_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ldim_func_90.sdc"]},
   "goal": {"figure": "pixels_per_cycle", "claimed": 2},
   "lineage": {"kind": "own", "documents": ["PPALite Verification and Evidence Ledger"]}
 }

@@ -8,9 +8,9 @@ export DESIGN_NICKNAME = ldim
 
 # design
 export SYNTH_NETLIST_FILES = $(LDIM_BUILD)/synth/ldim.v
-export SDC_FILE = $(LDIM_ROOT)/constraints/ldim_func.sdc
+export SDC_FILE = $(LDIM_ROOT)/$(LAYOUT_SDC)
 # the flow unsets SDC_FILE before the hooks that follow the clock tree
-export LDIM_SDC = $(LDIM_ROOT)/constraints/ldim_func.sdc
+export LDIM_SDC = $(LDIM_ROOT)/$(LAYOUT_SDC)
 export LDIM_SHIFT_SDC = $(LDIM_ROOT)/constraints/ldim_shift.sdc
 
 # SRAM views, copied at run time with the pin limit eased and the supply windows opened

@@ -1,6 +1,6 @@
 source $::env(LDIM_ROOT)/flow/scan_replace.tcl
 
-# standard-cell area with scan flops, and the row area that gives the starting utilization with taps
+# standard-cell area with scan flops, for the starting utilization with taps
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -12,7 +12,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set tap_share [expr {0.46 / 28.0}]
-set row_target [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0 - $tap_share)}]
 
 # macro sizes
 set master_2k [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
@@ -98,51 +97,42 @@ proc free_rows {block halo_x halo_y min_width} {
     return $area
 }
 
-# the outline is built from a first estimate of channels A and B, then the channels are corrected by
-# the row area that the snapped rows and macros really leave, until it is within a percent.
-set fixed_rows [expr {$core_width * $channel_s + $notch_x * $channel_n + $corner_column * ($height_2k + 2 * $halo)}]
-set channel_ab [expr {max(60.0, ($row_target - $fixed_rows) / (2.0 * $core_width))}]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set bottom_row [snap_row [expr {$channel_s + $halo}] $height_2k $margin_y]
-    set middle_row [snap_row [expr {$bottom_row + $height_2k + 2 * $halo + $channel_ab}] $height_2k $margin_y]
-    set top_row [snap_row [expr {$middle_row + $height_2k + 2 * $halo + $channel_ab}] $height_2k $margin_y]
-    set core_height [expr {ceil(($top_row + $height_2k + $halo + $channel_n) / 2.72) * 2.72}]
+# channels A and B are those of the released outline, which was sized for 45% of the first synthesis's
+# cell area. The outline is pinned, so that both grades share it and a larger netlist only fills it more.
+set channel_ab 62.4
+set bottom_row [snap_row [expr {$channel_s + $halo}] $height_2k $margin_y]
+set middle_row [snap_row [expr {$bottom_row + $height_2k + 2 * $halo + $channel_ab}] $height_2k $margin_y]
+set top_row [snap_row [expr {$middle_row + $height_2k + 2 * $halo + $channel_ab}] $height_2k $margin_y]
+set core_height [expr {ceil(($top_row + $height_2k + $halo + $channel_n) / 2.72) * 2.72}]
 
-    # the notch edge lies half a row above the last row under it. On a row edge, the grid would drop
-    # that row's upper rail for lying half outside the core.
-    set notch_y [expr {floor(($top_row - $halo) / 2.72) * 2.72 - 1.36}]
+# the notch edge lies half a row above the last row under it. On a row edge, the grid would drop
+# that row's upper rail for lying half outside the core.
+set notch_y [expr {floor(($top_row - $halo) / 2.72) * 2.72 - 1.36}]
 
-    set core [outline $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}] \
-        [expr {$margin_x + $notch_x}] [expr {$margin_y + $notch_y}]]
-    set die [outline 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}] \
-        [expr {2 * $margin_x + $notch_x}] [expr {2 * $margin_y + $notch_y}]]
-    initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
+set core [outline $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}] \
+    [expr {$margin_x + $notch_x}] [expr {$margin_y + $notch_y}]]
+set die [outline 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}] \
+    [expr {2 * $margin_x + $notch_x}] [expr {2 * $margin_y + $notch_y}]]
+initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
 
-    # macros by instance name, columns west to east, each rounded up to the site grid so that none
-    # comes nearer than the halo to the core edge
-    set curve_x [expr {[lindex $columns 1] + ($width_2k - $width_1k) / 2.0}]
-    set placements [list \
-        u_level_ram0.u_sram [lindex $columns 0] $top_row MX \
-        u_level_ram1.u_sram [lindex $columns 1] $top_row MX \
-        u_coef_ram0.u_sram [lindex $columns 0] $middle_row R0 \
-        u_coef_ram1.u_sram [lindex $columns 1] $middle_row R0 \
-        u_coef_ram2.u_sram [lindex $columns 2] $middle_row R0 \
-        u_stats_ram.u_sram [lindex $columns 0] $bottom_row R0 \
-        u_curve_ram.u_sram $curve_x $bottom_row MX \
-        u_grid_ram.u_sram [lindex $columns 2] $bottom_row R0]
-    foreach {name x y orientation} $placements {
-        [$block findInst $name] setPlacementStatus PLACED
-        set x [expr {ceil(($margin_x + $x) / 0.46) * 0.46}]
-        place_macro -macro_name $name -location [list $x [expr {$margin_y + $y}]] -orientation $orientation -exact
-    }
-
-    set row_area [free_rows $block $side_halo $halo $row_min_width]
-    puts [format "outline pass %d: channels A and B %.1f um, rows %.0f um2 for %.0f um2" $pass $channel_ab $row_area $row_target]
-    if {abs($row_area - $row_target) < 0.01 * $row_target || $pass == 4} {
-        break
-    }
-    set channel_ab [expr {max(60.0, $channel_ab + ($row_target - $row_area) / (2.0 * $core_width))}]
+# macros by instance name, columns west to east, each rounded up to the site grid so that none
+# comes nearer than the halo to the core edge
+set curve_x [expr {[lindex $columns 1] + ($width_2k - $width_1k) / 2.0}]
+set placements [list \
+    u_level_ram0.u_sram [lindex $columns 0] $top_row MX \
+    u_level_ram1.u_sram [lindex $columns 1] $top_row MX \
+    u_coef_ram0.u_sram [lindex $columns 0] $middle_row R0 \
+    u_coef_ram1.u_sram [lindex $columns 1] $middle_row R0 \
+    u_coef_ram2.u_sram [lindex $columns 2] $middle_row R0 \
+    u_stats_ram.u_sram [lindex $columns 0] $bottom_row R0 \
+    u_curve_ram.u_sram $curve_x $bottom_row MX \
+    u_grid_ram.u_sram [lindex $columns 2] $bottom_row R0]
+foreach {name x y orientation} $placements {
+    [$block findInst $name] setPlacementStatus PLACED
+    set x [expr {ceil(($margin_x + $x) / 0.46) * 0.46}]
+    place_macro -macro_name $name -location [list $x [expr {$margin_y + $y}]] -orientation $orientation -exact
 }
+set row_area [free_rows $block $side_halo $halo $row_min_width]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 puts [format "outline: core %.2f x %.2f um, notch %.2f x %.2f um" $core_width $core_height \

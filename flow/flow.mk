@@ -28,6 +28,9 @@ $(MACROS_STAMP):
 	python3 flow/sram_views.py $(SRAM_DIR) $(MACRO_DIR) $(SRAMS)
 	touch $@
 
+# the layout is built to the constraints of the fastest grade, and signed off for each grade
+export LAYOUT_SDC = constraints/ldim_func_90.sdc
+
 # synthesis
 export SLOW_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -37,7 +40,7 @@ export MACRO_LEFS = $(foreach sram,$(SRAMS),$(abspath $(MACRO_DIR))/$(sram).lef)
 export SYNTH_DONT_USE = sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
     sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 
-SYNTH_INPUTS = $(RTL_FILES) $(RTL_EXTRA) constraints/ldim_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(RTL_EXTRA) $(LAYOUT_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 SYNTH_KEY := $(call content_key,$(SYNTH_INPUTS) $(MACROS_STAMP))
 SYNTH_STAMP = $(SYNTH_DIR)/stamp.$(SYNTH_KEY)
 
@@ -47,7 +50,7 @@ synth: $(SYNTH_STAMP)
 $(SYNTH_STAMP): $(MACROS_STAMP)
 	rm -rf $(SYNTH_DIR)/stamp.* $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_DIR)/ldim.v $(SYNTH_DIR)/stages constraints/ldim_func.sdc $(RTL_FILES) $(RTL_EXTRA) \
+	$(SYNTH_RUN) $(SYNTH_DIR)/ldim.v $(SYNTH_DIR)/stages $(LAYOUT_SDC) $(RTL_FILES) $(RTL_EXTRA) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 	touch $@
@@ -57,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
     WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(THREADS) LDIM_BUILD=$(abspath $(BUILD))
 RESULTS = $(FLOW_DIR)/results/sky130hd/ldim/base
 
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pin_places.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/sram_supply.tcl
 FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_INPUTS) $(SYNTH_STAMP))
 FLOORPLAN_STAMP = $(FLOW_DIR)/floorplan.$(FLOORPLAN_KEY)
@@ -69,7 +72,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	rm -rf $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/ldim.v $(RESULTS)/1_2_yosys.v
-	cp constraints/ldim_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/floorplan.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $@
@@ -164,7 +167,7 @@ export UNIT_MODULES = ldim_video_timing ldim_statistics ldim_level_unit ldim_seq
 .PHONY: synth-units
 synth-units: $(MACROS_STAMP)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_UNITS_RUN) constraints/ldim_func.sdc $(RTL_FILES) $(RTL_EXTRA) \
+	$(SYNTH_UNITS_RUN) $(LAYOUT_SDC) $(RTL_FILES) $(RTL_EXTRA) \
 	    > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; false)
 	grep -E "^=== |cells$$" $(SYNTH_DIR)/units.log
 
@@ -178,13 +181,32 @@ check-floorplan: $(PLACE_STAMP)
 	    test $$status -eq 0 || exit $$status; \
 	done
 
-# slow-corner timing of the placed design in each mode
+# slow-corner timing of the placed design in each mode, for each grade in functional mode
 .PHONY: report-place
 report-place: $(PLACE_STAMP)
-	for mode in func shift; do \
-	    SLOW_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" DATABASE=$(RESULTS)/3_place.odb MODE_SDC=constraints/ldim_$$mode.sdc \
-	        $(PNR_RUN) flow/report_timing.tcl > $(FLOW_DIR)/timing_place_$$mode.txt 2>&1 || exit 1; \
-	    echo "$$mode: `grep -E '^(worst slack|tns)' $(FLOW_DIR)/timing_place_$$mode.txt | tr '\n' ' '`"; \
+	for sdc in ldim_func ldim_func_90 ldim_shift; do \
+	    SLOW_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" DATABASE=$(RESULTS)/3_place.odb MODE_SDC=constraints/$$sdc.sdc \
+	        $(PNR_RUN) flow/report_timing.tcl > $(FLOW_DIR)/timing_place_$$sdc.txt 2>&1 || exit 1; \
+	    echo "$$sdc: `grep -E '^(worst slack|tns)' $(FLOW_DIR)/timing_place_$$sdc.txt | tr '\n' ' '`"; \
+	done
+
+# placed slack at ss by class, in functional mode at each grade's period, from placement (ideal clocks)
+# and from the built trees; the synthesis and placement trial of a grade is judged on these
+TRIAL_DIR = $(BUILD)/trial
+TRIAL_STAGES = placed:$(FLOW_DIR)/placed.def:0 tree:$(FLOW_DIR)/cts.def:1
+
+.PHONY: trial-classes
+trial-classes: $(CTS_STAMP)
+	mkdir -p $(TRIAL_DIR)
+	for stage in $(TRIAL_STAGES); do \
+	    name=$${stage%%:*}; rest=$${stage#*:}; def=$${rest%%:*}; tree=$${rest#*:}; \
+	    for sdc in ldim_func ldim_func_90; do \
+	        DEF=$$def SPEF=placement TREE=$$tree SDC=constraints/$$sdc.sdc UNITS=1 CORNER=ss MODE=func \
+	            MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" $(PNR_RUN) scripts/path_classes.tcl \
+	            > $(TRIAL_DIR)/$${name}_$$sdc.log 2>&1 || { tail -5 $(TRIAL_DIR)/$${name}_$$sdc.log; exit 1; }; \
+	        echo "$$name $$sdc"; \
+	        grep "^class func ss max" $(TRIAL_DIR)/$${name}_$$sdc.log | sort -g -k 6 | awk '$$6 < 1.0 {print "  " $$5, $$6}'; \
+	    done; \
 	done
 
 # the placed netlist against the RTL, in functional mode
@@ -202,7 +224,7 @@ check-floorplan-case: $(PLACE_STAMP)
 LAYOUT_ENV = DEF=$(FINAL_DIR)/ldim.def SPEF=$(RESULTS)/6_final.spef MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
 
 .PHONY: check-scan check-hold report-clocks check-layout
-check-layout: check-scan check-hold report-clocks
+check-layout: check-scan check-hold
 
 check-scan: $(FINISH_STAMP)
 	$(LAYOUT_ENV) $(PNR_RUN) scripts/check_scan.tcl > $(FINAL_DIR)/check_scan.log 2>&1; status=$$?; \
@@ -212,11 +234,17 @@ check-hold: $(FINISH_STAMP)
 	$(LAYOUT_ENV) $(PNR_RUN) scripts/hold_buffers.tcl > $(FINAL_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)|^standard cells|^hold cells" $(FINAL_DIR)/hold_buffers.log; exit $$status
 
+# clock trees with the sign-off's extraction of each corner, so make signoff runs this after the sign-off
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/parasitics
+CLOCK_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+
 report-clocks: $(FINISH_STAMP)
 	status=0; \
 	for mode in func shift; do \
-	    for corner in ss tt ff; do \
-	        $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_report.tcl \
+	    for entry in $(CLOCK_CORNERS); do \
+	        corner=$${entry%%:*}; spef=$(SIGNOFF_PARASITICS)/$${entry#*:}.spef; \
+	        test -f $$spef || { echo "no $$spef, run the sign-off first"; status=1; continue; }; \
+	        $(LAYOUT_ENV) SPEF=$$spef CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_report.tcl \
 	            > $(FINAL_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep -E "^(PASS|FAIL)" $(FINAL_DIR)/clocks_$${mode}_$$corner.log; \
 	    done; \
@@ -229,7 +257,7 @@ check-layout-cases: $(FINISH_STAMP)
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/scan_lockup_bypassed.sh $(abspath $(FINAL_DIR))/ldim.def $(FLOW_DIR)/cases
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/hold_buffers_over.sh $(abspath $(FINAL_DIR))/ldim.def $(FLOW_DIR)/cases
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" tests/cases/clock_leaf_weakened.sh \
-	    $(FINAL_DIR)/ldim.def $(RESULTS)/6_final.spef $(FLOW_DIR)/cases
+	    $(FINAL_DIR)/ldim.def $(SIGNOFF_PARASITICS)/tt_025C_1v80.spef $(FLOW_DIR)/cases
 
 # picture of the routed layout
 .PHONY: image
@@ -243,6 +271,8 @@ HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) DATABASE=$(RESULTS)/6_final.
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_CORNERS = ss:sky130_fd_sc_hd__ss_100C_1v60:max tt:sky130_fd_sc_hd__tt_025C_1v80:nom \
     ff:sky130_fd_sc_hd__ff_n40C_1v95:min
+# the released grade's views keep their names, and the 90 MHz grade's are named ldim_90
+HANDOFF_GRADES = ldim:constraints/ldim_func.sdc ldim_90:constraints/ldim_func_90.sdc
 
 .PHONY: handoff
 handoff: $(FINISH_STAMP)
@@ -250,15 +280,20 @@ handoff: $(FINISH_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/ldim.gds $(HANDOFF_DIR)/ldim.gds
 	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views.log; false)
-	for mode in func shift; do \
-	    $(HANDOFF_ENV) MODE=$$mode CORNER_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" $(PNR_RUN) flow/handoff_sdc.tcl \
-	        > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
-	done
-	grep -v "^set_driving_cell" constraints/ldim_func.sdc > $(HANDOFF_DIR)/model.sdc
-	for entry in $(HANDOFF_CORNERS); do \
-	    corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%%:*}; rc=$${rest#*:}; \
-	    $(HANDOFF_ENV) CORNER=$$corner RC_CORNER=$$rc MODEL_SDC=$(abspath $(HANDOFF_DIR))/model.sdc \
-	        CORNER_LIBS="$(CELL_LIB_DIR)/$$lib.lib $(MACRO_LIBS)" $(PNR_RUN) flow/handoff_model.tcl \
-	        > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$$corner.log; exit 1; }; \
+	for grade in $(HANDOFF_GRADES); do \
+	    view=$${grade%%:*}; func_sdc=$${grade#*:}; \
+	    for mode in func shift; do \
+	        mode_sdc=$$func_sdc; test $$mode = func || mode_sdc=constraints/ldim_shift.sdc; \
+	        $(HANDOFF_ENV) VIEW=$$view MODE=$$mode MODE_SDC=$$mode_sdc CORNER_LIBS="$(SLOW_CELL_LIB) $(MACRO_LIBS)" \
+	            $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$${view}_$$mode.log 2>&1 || \
+	            { tail -20 $(HANDOFF_DIR)/sdc_$${view}_$$mode.log; exit 1; }; \
+	    done; \
+	    grep -v "^set_driving_cell" $$func_sdc > $(HANDOFF_DIR)/$${view}_model.sdc; \
+	    for entry in $(HANDOFF_CORNERS); do \
+	        corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%%:*}; rc=$${rest#*:}; \
+	        $(HANDOFF_ENV) VIEW=$$view CORNER=$$corner RC_CORNER=$$rc MODEL_SDC=$(abspath $(HANDOFF_DIR))/$${view}_model.sdc \
+	            CORNER_LIBS="$(CELL_LIB_DIR)/$$lib.lib $(MACRO_LIBS)" $(PNR_RUN) flow/handoff_model.tcl \
+	            > $(HANDOFF_DIR)/model_$${view}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$${view}_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	ls $(HANDOFF_DIR)

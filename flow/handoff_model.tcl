@@ -12,4 +12,4 @@ read_spef $out/ldim_$::env(RC_CORNER).spef
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ldim_$::env(CORNER) -cell_name ldim $out/ldim_$::env(CORNER).lib
+write_timing_model -library_name $::env(VIEW)_$::env(CORNER) -cell_name ldim $out/$::env(VIEW)_$::env(CORNER).lib

@@ -7,6 +7,6 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(DATABASE)
 read_spef $out/ldim_max.spef
 set ::clock_tree_built 1
-read_sdc constraints/ldim_$::env(MODE).sdc
+read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-write_sdc $out/ldim_$::env(MODE).sdc
+write_sdc $out/$::env(VIEW)_$::env(MODE).sdc

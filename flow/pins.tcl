@@ -53,3 +53,17 @@ spread_pins [get_ports {cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr[*] cfg_wdata[*
     met3 [expr {$notch_y + 10}] [expr {$top - 10}] $notch_x 1
 spread_pins [get_ports {cfg_ack cfg_irq cfg_rdata[*]}] \
     met2 [expr {$notch_x + 10}] [expr {$right - 10}] $notch_y 0
+
+# the pins that the pin placer and the scan stitch placed keep the places of release 1.0, so that both
+# speed grades have one abstract. The regions above are the rule they were placed by.
+proc pin_at {name layer x0 y0 x1 y1} {
+    set bterm [$::pin_block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+}
+set ::pin_block $block
+source $::env(LDIM_ROOT)/flow/pin_places.tcl

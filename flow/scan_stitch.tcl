@@ -86,8 +86,12 @@ proc south_track {x} {
     return $track
 }
 
-# pins keep their size, with the lower edge on the die edge and on the manufacturing grid
+# pins keep their size, with the lower edge on the die edge and on the manufacturing grid. A pin
+# that the floorplan fixed stays where it is.
 proc move_pin {bterm x} {
+    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "FIRM"} {
+        return
+    }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set width [expr {[$box dx] / double($::scan_dbu)}]
     set height [expr {ceil([$box dy] / 10.0) * 10.0 / $::scan_dbu}]

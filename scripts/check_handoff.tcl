@@ -1,9 +1,10 @@
-# usage: STEP=layout|model|sdc HANDOFF_DIR=... CHECK_DIR=... CORNER_LIBS="..." openroad -exit scripts/check_handoff.tcl
+# usage: STEP=layout|model|sdc VIEW=ldim|ldim_90 HANDOFF_DIR=... CHECK_DIR=... CORNER_LIBS="..." openroad -exit scripts/check_handoff.tcl
 #   layout: DATABASE, RC_CORNER; model: CORNER; sdc: MODE
 set_thread_count $::env(THREADS)
 set views $::env(HANDOFF_DIR)
 set work $::env(CHECK_DIR)
 set step $::env(STEP)
+set view $::env(VIEW)
 
 if {$step eq "layout" || $step eq "sdc"} {
     foreach lib $::env(CORNER_LIBS) {
@@ -18,10 +19,10 @@ if {$step eq "sdc"} {
     link_design ldim
 
     puts "reading constraints $mode"
-    read_sdc $views/ldim_$mode.sdc
+    read_sdc $views/${view}_$mode.sdc
     puts "constraints read $mode"
 
-    set stream [open $views/ldim_$mode.sdc]
+    set stream [open $views/${view}_$mode.sdc]
     set text [read $stream]
     close $stream
     set total 0
@@ -44,12 +45,12 @@ if {$step eq "layout"} {
     read_db $::env(DATABASE)
     read_spef $views/ldim_$::env(RC_CORNER).spef
 } else {
-    read_liberty $views/ldim_$::env(CORNER).lib
+    read_liberty $views/${view}_$::env(CORNER).lib
     read_verilog $work/wrapper.v
     link_design ldim_wrapper
 }
 set ::clock_tree_built 1
-read_sdc $work/ports.sdc
+read_sdc $work/ports_$view.sdc
 set_propagated_clock [all_clocks]
 
 foreach port [get_ports *] {

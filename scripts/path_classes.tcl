@@ -1,4 +1,6 @@
 # usage: DEF=ldim.def SPEF=ldim.spef CORNER=ss|tt|ff MODE=func|shift MACRO_LEFS="..." MACRO_LIBS="..." openroad -exit scripts/path_classes.tcl
+# SPEF=placement estimates the wires of a placed design instead (with propagated clocks if TREE=1),
+# SDC names other constraints than the mode's, and UNITS=1 splits the lane, pixel and engine classes by the unit or stage that the path ends in.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(CORNER)
@@ -16,12 +18,29 @@ foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
 read_def $::env(DEF)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/ldim_$mode.sdc
-set_propagated_clock [all_clocks]
-# the SDC sets the output loads after the parasitics, which the timer only takes in on the next read
-read_spef $::env(SPEF)
+set sdc constraints/ldim_$mode.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+    set sdc $::env(SDC)
+}
+set ::units [expr {[info exists ::env(UNITS)] && $::env(UNITS)}]
+if {$::env(SPEF) eq "placement"} {
+    if {[info exists ::env(TREE)] && $::env(TREE)} {
+        set ::clock_tree_built 1
+    }
+    read_sdc $sdc
+    if {[info exists ::env(TREE)] && $::env(TREE)} {
+        set_propagated_clock [all_clocks]
+    }
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    # the SDC sets the output loads after the parasitics, which the timer only takes in on the next read
+    read_spef $::env(SPEF)
+}
 
 # instances that set a class by themselves
 set srams {}
@@ -71,10 +90,26 @@ proc path_class {start end start_clock end_clock} {
         return clock_gate
     }
     if {[string match {u_spread_engine.g_lane\[*\].u_lane.*} $end_cell]} {
+        if {$::units && [string match u_level_ram* $start_cell]} {
+            return lane:level_broadcast
+        }
+        if {$::units} {
+            regexp {u_lane\.([a-z_]+)} $end_cell -> register
+            return lane:$register
+        }
         return lane
     }
     if {[string match u_pixel_path.* $end_cell]} {
+        if {$::units && [regexp {\.(u_[a-z_]+)\.} $end_cell -> stage]} {
+            return pixel:$stage
+        }
+        if {$::units} {
+            return pixel:u_pixel_path
+        }
         return pixel
+    }
+    if {$::units && [regexp {^u_spread_engine\.(u_[a-z_]+)\.} $end_cell -> stage]} {
+        return other:u_spread_engine.$stage
     }
     regexp {^[^.]+} $end_cell unit
     return other:$unit

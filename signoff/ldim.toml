@@ -1,19 +1,14 @@
-include = ["signoff/ldim.limits.toml", "signoff/ldim.power.toml"]
-design = "design.json"
+include = ["signoff/ldim.limits.toml", "signoff/ldim.power.toml", "signoff/ldim.grade$grade.toml"]
 patience = 4
+
+# the released 75 MHz block by default; -D grade=90 signs the same layout off as the 90 MHz grade
+[vars]
+grade = "75"
 
 [files]
 synth = "build/synth/ldim.v"
 def = "build/flow/final/ldim.def"
 gds = "build/flow/final/ldim.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ldim_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ldim_shift.sdc"]
 
 # the layout's run-time copies, with the supply windows opened in met4 and antenna gate areas on the inputs
 [[macro]]

@@ -63,10 +63,10 @@ scaled = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group()) * 1.5:.5f}"
 open(sys.argv[2], "w").write(text[:arc] + scaled + text[end:])
 PYTHON
 python3 scripts/check_handoff.py wrapper "$views/ldim.v" "$folder/wrapper.v"
-python3 scripts/check_handoff.py constraints "$views/model.sdc" "$folder/ports.sdc"
-HANDOFF_DIR="$folder/views" CHECK_DIR="$folder" STEP=layout DATABASE="$database" RC_CORNER=max \
+python3 scripts/check_handoff.py constraints "$views/ldim_model.sdc" "$folder/ports_ldim.sdc"
+HANDOFF_DIR="$folder/views" CHECK_DIR="$folder" STEP=layout VIEW=ldim DATABASE="$database" RC_CORNER=max \
     CORNER_LIBS="$libraries" $PNR_RUN scripts/check_handoff.tcl > "$folder/layout_ss.log" 2>&1
-HANDOFF_DIR="$folder/views" CHECK_DIR="$folder" STEP=model CORNER=ss \
+HANDOFF_DIR="$folder/views" CHECK_DIR="$folder" STEP=model VIEW=ldim CORNER=ss \
     $PNR_RUN scripts/check_handoff.tcl > "$folder/model_ss.log" 2>&1
 if python3 scripts/check_handoff.py ports "$folder/layout_ss.log" "$folder/model_ss.log" ss > "$folder/ports.log" 2>&1; then
     echo "port timing check passed a scaled setup arc"
