@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second reading of the
-plan against the requirements added cases S1 to S3. Each accepted finding
+plan against the requirements added cases S1 to S3, and the plan of the 90 MHz
+speed grade was read the same way before its trial (G1 to G3). Each accepted finding
 changed the specification, and each is covered by a bench run, an assertion, a
 script or a sign-off check, named in the last column. The run names are those
 of ``design.json`` and ``doc/verification.rst``.
@@ -143,3 +144,40 @@ of ``design.json`` and ``doc/verification.rst``.
        blanking is specified from that edge.
      - Bench frame-error run with the link stalled (late frame, then the
        levels and link words checked).
+   * - G1
+     - At 11.111 ns every ``pix_clk`` path loses 2.222 ns. From the released
+       worst paths, the lane accumulator goes to about -1.8 ns, the soft clip,
+       the level unit and the curve lookup to about -1.6 to -1.8 ns, and the
+       statistics mean product, the vertical interpolation and the level
+       broadcast also fail. No class can take another stage, because the
+       accumulator closes in one cycle and the latency is fixed at 12 cycles.
+     - serious
+     - A table in the specification with one row for each failing class, the
+       gain needed for the routed repair's 0.25 ns aim, the measure and its
+       cell cost, proved by a synthesis and placement trial at 11.111 ns. The
+       trial found twelve classes. Synthesis to the grade's period, which maps
+       their adders to carry-lookahead logic, and the repair on the built
+       trees closed every one, for 1.1% more cell area and no RTL change.
+     - ``make trial-classes`` (run ``16_grade_trial``), then ``signoff``
+       slack of ``ldim-90`` on the routed layout.
+   * - G2
+     - The floorplan script sizes the die from the cell area at 45%, so any
+       growth grows the die past the locked 3,577,000 um2. With the die pinned,
+       the released layout is at 53.1% placed against the floorplan check's
+       55%, and carry-save accumulation alone would add 216 flip-flops.
+     - serious
+     - Die, notch, macros and pins pinned to release 1.0 for both grades, not
+       derived. The grade's standard-cell area stays within 3% of the
+       release's, with delay mapping only where the period asks for it.
+     - Trial utilization and cell area against the release's (45.8% against
+       45.3% at the floorplan, 53.9% against 53.1% placed), ``goals`` on die
+       area, the floorplan check.
+   * - G3
+     - The reset inputs' bound keeps 13.333 ns, although ``pix_rst_n`` and
+       ``led_rst_n`` reach synchronizers on the ``pix_clk`` tree, whose period
+       is now 11.111 ns, and the integration notes hand that bound to the chip.
+     - minor
+     - The reset and crossing bounds that follow the ``pix_clk`` period are
+       11.111 ns in the grade's constraints and integration notes.
+     - ``signoff`` exceptions and constrained of ``ldim-90``, the integration
+       notes' table.

@@ -136,11 +136,12 @@ between trees on ``scan_clk``.
      - 3.5 ns at most
 
 ``scripts/clock_report.tcl`` measures both from the clock port, on the routed
-layout with its extracted parasitics, at each corner and in each mode. A sink's
+layout with the sign-off's extraction of each corner, in each mode. A sink's
 arrival is the mean of its early and late arrival, which takes out the 5% OCV
-derate of the constraints; the insertion delay is the latest sink's arrival
-and the skew the spread over all sinks of the tree, SRAM clock pins included.
-The late arrival with the derate is printed beside them.
+derate of the constraints. The insertion delay is the latest sink's arrival,
+as the specification defines it, and the skew the spread over all sinks of the
+tree, SRAM clock pins included. The mean and the late arrival with the derate
+are printed beside them.
 
 Scan
 ----

@@ -8,6 +8,11 @@ document, and the floorplan, grid and clock trees are described in the
 Floorplan and clocking document. These notes give what the chip needs to
 place, supply, clock, test and time the block.
 
+The block comes in two speed grades on one layout, the released 75 MHz grade
+and a 90 MHz grade, which differ only in the period of ``pix_clk`` (13.333 ns
+and 11.111 ns) and in the bounds that follow it. Both share the GDS, abstract,
+netlist and parasitics. Each grade has its own constraints and timing models.
+
 .. begin generated run
 
 The figures in the tables of this document come from the whole sign-off of commit 0ccfd5d in its release run (verdict PASS) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
@@ -42,17 +47,26 @@ and ``make check-handoff`` reads every one of them back.
    * - ``ldim.v``
      - routed netlist, fill and tap cells included
    * - ``ldim_ss.lib``, ``ldim_tt.lib``, ``ldim_ff.lib``
-     - timing model of each corner, from the functional constraints
+     - timing model of each corner, from the functional constraints of the
+       75 MHz grade
+   * - ``ldim_90_ss.lib``, ``ldim_90_tt.lib``, ``ldim_90_ff.lib``
+     - the same for the 90 MHz grade
    * - ``ldim_max.spef``, ``ldim_nom.spef``, ``ldim_min.spef``
      - parasitics for the ss, tt and ff corners
    * - ``ldim_func.sdc``, ``ldim_shift.sdc``
-     - constraints of each mode, the port budgets bound to the final trees
+     - constraints of each mode of the 75 MHz grade, the port budgets bound
+       to the final trees
+   * - ``ldim_90_func.sdc``, ``ldim_90_shift.sdc``
+     - the same for the 90 MHz grade. Shift mode is the same in both.
+   * - ``ldim_model.sdc``, ``ldim_90_model.sdc``
+     - the functional constraints from which each grade's models were
+       written, without the driving cells
 
 The check compares the abstract's size, obstructions and pins with the final
 DEF, and its supply pins with the feed points of the IR analysis. It compares
 the GDS top cell, bounding box and SRAM instances with the DEF. It links the
-netlist, reads each mode's constraints on it and asks every object query of
-the constraints again. At each corner it times the layout with that corner's
+netlist, reads each mode's constraints of each grade on it and asks every
+object query of the constraints again. At each corner and grade it times the layout with that corner's
 SPEF and the model in a wrapper, both under the model's constraints with the
 port budgets taken against the clock ports, and compares the setup and hold
 slack of every data port. The tolerance is 20 ps.
@@ -482,7 +496,7 @@ when ``scan_mode`` is 1, and drives a tree of its own. The three muxes
      - Mode
    * - ``pix_clk``
      - west edge, met3
-     - 75 MHz
+     - 75 MHz, or 90 MHz in the faster grade
      - func
    * - ``cfg_clk``
      - notch, west face, met3
@@ -498,9 +512,14 @@ when ``scan_mode`` is 1, and drives a tree of its own. The three muxes
      - shift, drives all three trees
 
 Insertion delay and skew were measured from the clock pin on the routed layout
-with its extracted parasitics. A sink's arrival is the mean of its early and
-late arrival, the insertion delay is the latest sink and the skew the spread
-over all sinks of the tree, SRAM clock pins included.
+with the sign-off's extraction of each corner, maximum RC at ss. They do not
+depend on the grade. A sink's arrival is the mean of its early and late
+arrival, the insertion delay is the latest sink and the skew the spread over
+all sinks of the tree, SRAM clock pins included. The mean over all sinks is
+given beside them. The sign-off reports a second figure, the mean over the
+rising-edge registers alone, from which the port budgets count. On this
+layout it is 3.325 ns for ``scan_clk`` in shift at ss and 3.093 ns for
+``pix_clk`` in func at ss (run ``17_grade_closure``).
 
 .. begin generated clocks
 
@@ -686,18 +705,22 @@ keeps every reset off, whatever the reset pins do.
 
    * - Port
      - Pin
-     - Maximum delay in func
+     - Maximum delay in func, 75 MHz
+     - Maximum delay in func, 90 MHz
      - Maximum delay in shift
    * - ``pix_rst_n``
      - west edge
      - 13.333 ns
+     - 11.111 ns
      - 40 ns
    * - ``led_rst_n``
      - north edge
      - 13.333 ns
+     - 11.111 ns
      - 40 ns
    * - ``cfg_rst_n``
      - notch, west face
+     - 40 ns
      - 40 ns
      - 40 ns
 
@@ -775,8 +798,8 @@ chip's own analysis.
 Timing
 ------
 
-The block is signed off in two modes, func and shift, at three corners, with
-the extracted parasitics of each corner. Slack is in ns, and TNS is the sum of
+Each grade is signed off in two modes, func and shift, at three corners, with
+the extracted parasitics of each corner, on the same layout. Slack is in ns, and TNS is the sum of
 the negative endpoint slacks.
 
 .. begin generated timing
@@ -937,8 +960,12 @@ Power and IR drop
 Power is taken at tt with the activity of the testbench's workload test, from
 a run without cell delays, so glitch power is left out. The SRAM power is only
 what their typical Liberty states, and the power and IR figures are estimates
-for that reason. The IR drop is static, with ideal supplies at the feed points
-given under Supply.
+for that reason. Each grade's figures come from the workload run at its own
+``pix_clk`` period. The SRAM rows are two things. The Liberty power is what the
+macros' typical view gives on the workload. The 4 mW for each SRAM that the
+requirements count for the IR drop is added on top of it by the sign-off, and
+is part of the total. The IR drop is static, with ideal supplies at the feed
+points given under Supply.
 
 .. begin generated power
 

@@ -442,7 +442,7 @@ Clocks and modes
      - Source
      - Relation
    * - ``pix_clk``
-     - 13.333 ns
+     - 13.333 ns (11.111 ns in the 90 MHz grade)
      - video receiver
      - main clock
    * - ``cfg_clk``
@@ -463,6 +463,20 @@ shift mode ``shift`` both are 1. A clock mux at the root of each functional
 tree then selects ``scan_clk``, every reset is held inactive, every clock gate
 is open and every SRAM chip select is inactive. The level unit and the
 light-spread engine run on gated copies of ``pix_clk``.
+
+The insertion delay of a tree is the arrival of its latest sink (register,
+latch and SRAM clock pins) from the clock port at ss, with the sign-off's
+maximum-RC extraction, taken midway between the early and the late arrival so
+that the 5% derate of the constraints is left out. It is held to 3.5 ns in both
+modes. The latest sink bounds the latency that the chip must allow for at any
+sink, and the slow corner with the largest wire resistance and capacitance
+gives the longest tree. The sign-off reports the mean arrival over the
+rising-edge registers alone under the same conditions (``clock_latency_ns``,
+the largest over clocks and modes), from which it counts the port budgets. That
+mean lies between the earliest and the latest sink, and both figures are
+given. Release 1.0 measured the latest sink on the flow's own extraction, which
+reads the trees about 0.3 ns shorter at ss. On the sign-off's extraction its
+latest sink in shift was 3.692 ns and its mean 3.524 ns, both over 3.5 ns.
 
 The block contains eight scan chains, stitched by location after placement.
 They are ordered by clock tree, with a lockup latch wherever a chain passes from
@@ -598,11 +612,150 @@ would need a fourth coefficient SRAM and nine SRAMs in all, against the eight
 of the requirements. More lanes would also gain nothing that is asked for,
 because a grid row already takes 5,428 cycles, about half of its 11,000.
 
+Speed grade: 90 MHz
+-------------------
+
+A second speed grade runs ``pix_clk`` at 90 MHz (11.111 ns) for a 1920 x 1080
+panel at 72 Hz on the same raster of 1100 x 1125 clocks (89.1 MHz at two pixels
+a clock). ``cfg_clk``, ``led_clk`` and ``scan_clk`` keep their periods. The
+grade is the same block. Every port behaves the same cycle for cycle, the
+latency stays 12 clocks and the register map, frame timing and resets are
+unchanged.
+
+One layout serves both grades. It is synthesized, placed and repaired to the
+90 MHz constraints (``constraints/ldim_func_90.sdc`` in functional mode,
+``constraints/ldim_shift.sdc`` in shift mode, which names ``scan_clk`` alone) and
+signed off twice: as the released block with ``signoff/ldim.toml`` (verdict
+``ldim``) and as the grade with ``-D grade=90`` (verdict ``ldim-90``, design
+description ``design_90.json``, bench at 11.111 ns).
+
+The grade keeps the budgets of the requirements in nanoseconds. Setup
+uncertainty stays 0.4 ns and hold uncertainty 50 ps. The port budgets are the
+same (pixels 5.3 ns in and 6.0 ns out, register port 14 ns each way, driver link
+15 ns in and 16.7 ns out), because the receiver, the MCU, the driver and their
+wires do not change. The ``set_max_delay`` bounds of the crossings and of the
+reset inputs that follow the ``pix_clk`` period become 11.111 ns. A read from an
+SRAM has 5.56 ns at ss after the falling edge instead of 6.67 ns.
+
+The outline is pinned. Channels A and B keep the 62.4 um of release 1.0 instead
+of being sized from the cell area, the macros stand where they stood, and every
+pin keeps its release 1.0 rectangle (``flow/pin_places.tcl``, written from the
+release layout by ``scripts/pin_places.py``). Both grades therefore have the
+same abstract. The grade may use at most 3% more standard-cell area than
+release 1.0, which is about 46.7% starting utilization in this outline.
+
+Every ``pix_clk`` path loses 2.222 ns. The table gives each class that fails at
+11.111 ns with the netlist of release 1.0, timed on that release's placement at
+ss. The gain needed is what takes the class to the 0.25 ns that the routed
+repair aims at. The measure in every row is synthesis to the grade's period,
+which maps the adders of the failing classes to carry-lookahead logic where the
+release had ripple chains of full adders, followed by the repair after the
+clock trees are built. The cell cost is the area that the grade's synthesis
+adds to the unit, with each class's module kept apart. The last two columns are
+the trial at 11.111 ns (``make trial-classes``, run ``16_grade_trial``), placed
+with ideal clocks and after the repair on the built trees, both with estimated
+wires.
+
+.. list-table:: Classes that fail at 11.111 ns, slack at ss in ns
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 at 11.111 ns
+     - Gain needed
+     - Cell cost (um2)
+     - Trial placed
+     - Trial after the tree's repair
+   * - Lane accumulator (six lanes)
+     - -1.812
+     - 2.06
+     - 928
+     - -0.343
+     - +0.457
+   * - Curve lookup
+     - -1.798
+     - 2.05
+     - 191
+     - -0.091
+     - +0.685
+   * - Level broadcast into the lane multipliers
+     - -1.764
+     - 2.01
+     - in the lanes
+     - -0.977
+     - +0.402
+   * - Level unit
+     - -1.754
+     - 2.00
+     - 75
+     - -0.337
+     - +0.424
+   * - Statistics mean product
+     - -1.667
+     - 1.92
+     - 104
+     - -0.086
+     - +0.395
+   * - Vertical interpolation
+     - -1.550
+     - 1.80
+     - 322
+     - -0.050
+     - +0.573
+   * - Grid sample of the engine
+     - -1.523
+     - 1.77
+     - 133
+     - +0.652
+     - +0.551
+   * - Product join of the lanes
+     - -1.476
+     - 1.73
+     - in the lanes
+     - +0.036
+     - +0.357
+   * - Soft clip (six colors)
+     - -1.468
+     - 1.72
+     - 847
+     - +0.117
+     - +0.477
+   * - Horizontal interpolation
+     - -1.393
+     - 1.64
+     - 317
+     - -0.374
+     - +0.379
+   * - Color scale (two pixels)
+     - -1.349
+     - 1.60
+     - 982
+     - -0.203
+     - +0.474
+   * - Reciprocal (two pixels)
+     - -1.330
+     - 1.58
+     - 124
+     - +0.548
+     - +0.533
+
+The level broadcast has no cost of its own in synthesis. Its 2 ns fan-out from
+the engine's ``level`` register to the partial products of all six lanes is
+what fails at placement, and the repair after the tree rebuffers it.
+Per-lane copies of ``level`` would take that fan-out off the path for 60
+flip-flops (about 1,600 um2), and were held back because the trial met the aim
+without them and the area budget has little room.
+
+No class needed an RTL change, so the RTL stays as frozen and no change of a
+unit's stages went to review. The trial's standard-cell area is 1.1% above the
+release's at the floorplan (45.8% against 45.3% utilization) and 1.5% above it
+once placed. On the routed layout it is 2.9% above, most of the rest being hold
+buffers. The sign-off figures of both grades are in ``integration.rst``.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit d16ccc5, after the first full pass to a routed
-layout. The last change before the freeze masks the reset synchronizers' own
+layout, and serves both speed grades. The last change before the freeze masks the reset synchronizers' own
 reset with ``scan_mode``, which the scan shift simulation called for. A later
 RTL change needs a reason from a report, a review or a failing test.
 

@@ -18,9 +18,9 @@ if {$step eq "sdc"} {
     read_verilog $views/ldim.v
     link_design ldim
 
-    puts "reading constraints $mode"
+    puts "reading constraints $view/$mode"
     read_sdc $views/${view}_$mode.sdc
-    puts "constraints read $mode"
+    puts "constraints read $view/$mode"
 
     set stream [open $views/${view}_$mode.sdc]
     set text [read $stream]

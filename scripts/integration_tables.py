@@ -3,8 +3,9 @@
 
 usage: integration_tables.py RUN BUILD DOCUMENT.rst [HANDOFF_CHECK]
 
-RUN names the run (its commit), BUILD is the build folder of that run (flow/final, flow/results and
-signoff below it), and HANDOFF_CHECK the folder of make check-handoff on the views of that layout.
+RUN names the run (its commit), BUILD is the build folder of that run (flow/final, flow/results, and the
+sign-off of each grade in signoff and signoff-90 below it), and HANDOFF_CHECK the folder of
+make check-handoff on the views of that layout.
 Every block of DOCUMENT between '.. begin generated NAME' and '.. end generated NAME' is replaced.
 """
 import json
@@ -17,6 +18,8 @@ sys.path.insert(0, str(Path(__file__).parent))
 import power_sources  # noqa: E402
 
 CORNERS = (("ss", "ss_100C_1v60"), ("tt", "tt_025C_1v80"), ("ff", "ff_n40C_1v95"))
+# grade, sign-off folder, view name of the hand-off
+GRADES = (("75 MHz", "signoff", "ldim"), ("90 MHz", "signoff-90", "ldim_90"))
 MODES = ("func", "shift")
 LONG_SEGMENT_UM = 200.0
 
@@ -205,37 +208,41 @@ def total_negative(path, side):
     return total
 
 
-def timing_table(signoff, report, hold):
-    figures = report["figures"]
+def timing_table(build, reports, hold):
     rows = []
-    for mode in MODES:
-        for corner, name in CORNERS:
-            tsv = signoff / "timing" / mode / name / "sta.tsv"
-            rows.append([mode, name, f"{figures[f'setup_slack_{mode}_{name}_ns']:+.3f}",
-                         f"{total_negative(tsv, 'max'):.3f}", f"{figures[f'hold_slack_{mode}_{name}_ns']:+.3f}",
-                         f"{total_negative(tsv, 'min'):.3f}"])
+    for grade, folder, _ in GRADES:
+        figures = reports[grade]["figures"]
+        for mode in MODES:
+            for corner, name in CORNERS:
+                tsv = build / folder / "timing" / mode / name / "sta.tsv"
+                rows.append([grade, mode, name, f"{figures[f'setup_slack_{mode}_{name}_ns']:+.3f}",
+                             f"{total_negative(tsv, 'max'):.3f}", f"{figures[f'hold_slack_{mode}_{name}_ns']:+.3f}",
+                             f"{total_negative(tsv, 'min'):.3f}"])
     count, area, share = hold
-    return (table(["Mode", "Corner", "Worst setup (ns)", "Setup TNS (ns)", "Worst hold (ns)", "Hold TNS (ns)"], rows)
+    return (table(["Grade", "Mode", "Corner", "Worst setup (ns)", "Setup TNS (ns)", "Worst hold (ns)", "Hold TNS (ns)"],
+                  rows)
             + f"\n\nHold repair left {count} delay cells of {area} um2, {share}% of the standard-cell area.")
 
 
 def model_table(check):
     rows = []
     gaps = []
-    for corner, _ in CORNERS:
-        result = subprocess.run([sys.executable, str(Path(__file__).parent / "check_handoff.py"), "ports",
-                                 str(check / f"layout_{corner}.log"), str(check / f"model_{corner}.log"), corner],
-                                capture_output=True, text=True)
-        match = re.search(rf"^PASS\s+{corner}: (\d+) port slacks within (\d+) ps, worst setup ([\d.]+) ps \((\S+)\), "
-                          rf"hold ([\d.]+) ps \((\S+)\)", result.stdout, re.M)
-        if result.returncode or not match:
-            raise SystemExit(f"integration_tables: the port comparison at {corner} in {check} did not pass")
-        rows.append([corner, match.group(1), f"{match.group(3)} ({match.group(4)})", f"{match.group(5)} ({match.group(6)})"])
-        gaps += [float(model) - float(layout) for layout, model in
-                 re.findall(r"^NOTE\s+\S+ \S+ setup slack layout (\S+), model (\S+)", result.stdout, re.M)]
+    for grade, _, view in GRADES:
+        for corner, _ in CORNERS:
+            result = subprocess.run([sys.executable, str(Path(__file__).parent / "check_handoff.py"), "ports",
+                                     str(check / f"layout_{view}_{corner}.log"), str(check / f"model_{view}_{corner}.log"),
+                                     f"{view}/{corner}"], capture_output=True, text=True)
+            match = re.search(rf"^PASS\s+{view}/{corner}: (\d+) port slacks within (\d+) ps, worst setup ([\d.]+) ps "
+                              rf"\((\S+)\), hold ([\d.]+) ps \((\S+)\)", result.stdout, re.M)
+            if result.returncode or not match:
+                raise SystemExit(f"integration_tables: the port comparison of {view} at {corner} in {check} did not pass")
+            rows.append([grade, f"``{view}_{corner}.lib``", match.group(1), f"{match.group(3)} ({match.group(4)})",
+                         f"{match.group(5)} ({match.group(6)})"])
+            gaps += [float(model) - float(layout) for layout, model in
+                     re.findall(r"^NOTE\s+\S+ \S+ setup slack layout (\S+), model (\S+)", result.stdout, re.M)]
     if not gaps:
         raise SystemExit("integration_tables: no reset ports in the port comparison")
-    return (table(["Corner", "Port slacks compared", "Largest setup gap (ps)", "Largest hold gap (ps)"], rows)
+    return (table(["Grade", "Model", "Port slacks compared", "Largest setup gap (ps)", "Largest hold gap (ps)"], rows)
             + f"\n\nThe reset ports' model slack exceeded the layout's by {min(gaps):.2f} to {max(gaps):.2f} ns.")
 
 
@@ -257,26 +264,49 @@ def budget_table(constraints):
     return table(["Mode", "Port", "Clock", "Ports", "Max (ns)", "Min (ns)"], rows, [8, 8, 12, 48, 12, 12])
 
 
-def power_table(report):
-    figures = report["figures"]
-    total = figures["power_mw"]
-    rows = [["Total, tt, workload test", f"{total:.1f}", "100"]]
-    for key, label in (("macro_power_mw", "SRAM macros"), ("sequential_power_mw", "Sequential cells"),
-                       ("clock_power_mw", "Clock network"), ("combinational_power_mw", "Combinational cells"),
-                       ("leakage_power_mw", "of which leakage")):
-        rows.append([label, f"{figures[key]:.1f}", f"{100 * figures[key] / total:.1f}"])
-    text = table(["Part", "Power (mW)", "Share (%)"], rows)
+def sram_power(folder):
+    """Liberty power of each SRAM instance on the workload, in mW, from the sign-off's power report."""
+    powers = {}
+    with open(folder / "power" / "instances.tsv") as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        for line in stream:
+            fields = dict(zip(header, line.rstrip("\n").split("\t")))
+            if fields["cell"].startswith("sky130_sram_"):
+                powers[fields["instance"].removesuffix(".u_sram")] = 1000.0 * float(fields["total_w"])
+    if len(powers) != 8:
+        raise SystemExit(f"integration_tables: {len(powers)} SRAM instances in {folder}/power/instances.tsv, not 8")
+    return powers
+
+
+def power_table(build, reports):
+    columns = []
+    for grade, folder, _ in GRADES:
+        figures = reports[grade]["figures"]
+        srams = sram_power(build / folder)
+        liberty = sum(srams.values())
+        columns.append((figures, srams, liberty, figures["macro_power_mw"] - liberty))
+    rows = [["Total, tt, workload test"] + [f"{figures['power_mw']:.1f}" for figures, _, _, _ in columns],
+            ["SRAM macros, Liberty power on the workload"] + [f"{liberty:.1f}" for _, _, liberty, _ in columns],
+            ["SRAM macros, 4 mW each counted for IR drop"] + [f"{counted:.1f}" for _, _, _, counted in columns]]
+    for key, label in (("sequential_power_mw", "Sequential cells"), ("clock_power_mw", "Clock network"),
+                       ("combinational_power_mw", "Combinational cells"), ("leakage_power_mw", "of which leakage")):
+        rows.append([label] + [f"{figures[key]:.1f}" for figures, _, _, _ in columns])
+    text = table(["Part (mW)"] + [grade for grade, _, _ in GRADES], rows)
+
+    rows = [[f"``{name}``"] + [f"{srams[name]:.2f}" for _, srams, _, _ in columns] for name in sorted(columns[0][1])]
+    text += "\n\n" + table(["SRAM, Liberty power (mW)"] + [grade for grade, _, _ in GRADES], rows)
 
     drops = []
-    for item in report["checks"]["ir"]["items"]:
-        match = re.match(r"drop/(\S+)", item["name"])
-        value = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)", item["text"])
-        if match and value:
-            drops.append([match.group(1), f"{float(value.group(1)):.3f}", value.group(3), value.group(2),
-                          f"``{value.group(4)}`` ({value.group(5)}, {value.group(6)})"])
-    if not drops:
-        raise SystemExit("integration_tables: no IR drop items in the report")
-    text += "\n\n" + table(["Rail", "Worst drop (%)", "Worst drop (mV)", "Limit (%)", "Where (um)"], drops)
+    for grade, _, _ in GRADES:
+        for item in reports[grade]["checks"]["ir"]["items"]:
+            match = re.match(r"drop/(\S+)", item["name"])
+            value = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)", item["text"])
+            if match and value:
+                drops.append([grade, match.group(1), f"{float(value.group(1)):.3f}", value.group(3), value.group(2),
+                              f"``{value.group(4)}`` ({value.group(5)}, {value.group(6)})"])
+    if len(drops) != 2 * len(GRADES):
+        raise SystemExit("integration_tables: the IR drop items of a grade are missing")
+    text += "\n\n" + table(["Grade", "Rail", "Worst drop (%)", "Worst drop (mV)", "Limit (%)", "Where (um)"], drops)
     return text
 
 
@@ -295,24 +325,25 @@ def main():
         raise SystemExit(__doc__)
     run, build, document = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
     final = build / "flow" / "final"
-    signoff = build / "signoff"
-    report = json.loads((signoff / "report.json").read_text())
-    if report["verdict"] != "PASS":
-        print(f"integration_tables: the sign-off verdict of {run} is {report['verdict']}")
+    reports = {grade: json.loads((build / folder / "report.json").read_text()) for grade, folder, _ in GRADES}
+    for grade, report in reports.items():
+        if report["verdict"] != "PASS":
+            print(f"integration_tables: the sign-off verdict of {run} at {grade} is {report['verdict']}")
     def_text, dbu, die, pins, _ = read_def(final / "ldim.def")
+    verdicts = " and ".join(f"{report['verdict']} at {grade}" for grade, report in reports.items())
 
     blocks = {
-        "run": f"The figures in the tables of this document come from the whole sign-off of commit "
-               f"{run} (verdict {report['verdict']}) and, for the timing models, from ``make check-handoff`` on the "
+        "run": f"The figures in the tables of this document come from the whole sign-off of each grade on the "
+               f"layout of commit {run} ({verdicts}) and, for the timing models, from ``make check-handoff`` on the "
                f"views of that layout. They were written by ``scripts/integration_tables.py``.",
         "outline": outline(die),
         "pins": pin_table(die, pins),
         "supply": supply(def_text, dbu),
         "clocks": clock_table(final),
         "scan": scan_table(final),
-        "timing": timing_table(signoff, report, hold_share(final)),
+        "timing": timing_table(build, reports, hold_share(final)),
         "budgets": budget_table(Path(__file__).parent.parent / "constraints"),
-        "power": power_table(report),
+        "power": power_table(build, reports),
     }
     if len(sys.argv) == 5:
         blocks["model"] = model_table(Path(sys.argv[4]))
