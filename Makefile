@@ -124,7 +124,11 @@ bench-meetings-case:
 # the level rebuilt from clean layout folders to GDS, the layout's own checks, the whole sign-off of each
 # grade on that one layout, the clock report on the sign-off's extraction, and the hand-off views, read back.
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, the record of the main figures, for a commit.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the record of the main figures, for a commit. The two
+# sign-offs run side by side, each on SIGNOFF_JOBS cores, except when they record, because both write
+# that file.
+SIGNOFF_JOBS ?= 7
+
 signoff:
 	rm -rf $(MACRO_DIR) $(SYNTH_DIR)/stamp.* $(SYNTH_DIR)/stages $(FINAL_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs \
 	    $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/cts.* \
@@ -137,8 +141,14 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
-	signoff run signoff/ldim.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/ldim.toml -D grade=90 --out $(BUILD)/signoff-90 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ldim.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff.log 2>&1 & released=$$!; \
+	case "$(SIGNOFF_ARGS)" in *--record*) wait $$released || status=1; released="";; esac; \
+	signoff run signoff/ldim.toml -D grade=90 -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-90 $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff-90.log 2>&1 & grade=$$!; \
+	test -z "$$released" || wait $$released || status=1; \
+	wait $$grade || status=1; \
+	tail -3 $(BUILD)/signoff.log $(BUILD)/signoff-90.log; \
 	$(MAKE) --no-print-directory report-clocks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
@@ -184,8 +194,12 @@ sram-model-case:
 	tests/cases/sram_model_early_read.sh $(BUILD)
 
 # worst paths by class on the final layout, timed with the sign-off's extraction, one session a mode and corner.
-# PATHS_RUN can name another timer that takes the same script.
-PATHS_DIR ?= $(BUILD)/path-classes
+# PATHS_RUN can name another timer that takes the same script, and PATHS_GRADE=90 times the 90 MHz grade
+# against its own sign-off.
+PATHS_GRADE ?= 75
+PATHS_SIGNOFF = $(BUILD)/$(if $(filter 90,$(PATHS_GRADE)),signoff-90,signoff)
+PATHS_FUNC_SDC = constraints/$(if $(filter 90,$(PATHS_GRADE)),ldim_func_90,ldim_func).sdc
+PATHS_DIR ?= $(BUILD)/path-classes-$(PATHS_GRADE)
 PATHS_RUN ?= $(PNR_RUN)
 PATHS_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
 
@@ -195,11 +209,12 @@ path-classes:
 	rm -rf $(PATHS_DIR)
 	mkdir -p $(PATHS_DIR)
 	for mode in func shift; do \
+	    sdc=constraints/ldim_shift.sdc; test $$mode = shift || sdc=$(PATHS_FUNC_SDC); \
 	    for entry in $(PATHS_CORNERS); do \
 	        corner=$${entry%%:*}; \
-	        DEF=$(FINAL_DIR)/ldim.def SPEF=$(BUILD)/signoff/parasitics/$${entry#*:}.spef MACRO_LEFS="$(MACRO_LEFS)" \
+	        DEF=$(FINAL_DIR)/ldim.def SPEF=$(PATHS_SIGNOFF)/parasitics/$${entry#*:}.spef SDC=$$sdc MACRO_LEFS="$(MACRO_LEFS)" \
 	            MACRO_LIBS="$(MACRO_LIBS)" CORNER=$$corner MODE=$$mode $(PATHS_RUN) scripts/path_classes.tcl \
 	            > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || echo "$$mode $$corner: the timer failed"; \
 	    done; \
 	done
-	python3 scripts/path_classes.py $(PATHS_DIR) $(wildcard $(BUILD)/signoff/report.json)
+	python3 scripts/path_classes.py $(PATHS_DIR) $(wildcard $(PATHS_SIGNOFF)/report.json)

@@ -8,11 +8,21 @@ test pins are on the south edge except ``scan_clk``, which enters on the west
 edge beside ``pix_clk`` and the three root clock muxes. Signals and supplies use met1 to met4, because
 met5 belongs to the chip.
 
+In release 1.0 the pin placer placed the edge pins within their edge regions
+(``flow/pins.tcl``) and the scan stitch moved each scan pin below its chain's
+end. Every pin now keeps the rectangle that release 1.0 gave it
+(``flow/pin_places.tcl``, written by ``scripts/pin_places.py`` from that
+layout), and the scan stitch leaves a fixed pin where it is, so that both
+speed grades have the same abstract. The notch pins are placed by rule as
+before.
+
 Outline
 -------
 
-The outline is derived in ``flow/floorplan.tcl`` from the synthesized cell area
-and the macro sizes, and is measured again after the macros are placed.
+The outline was derived from the first synthesis's cell area and the macro
+sizes, and was frozen with the RTL. ``flow/floorplan.tcl`` now builds that
+outline with fixed channels, so that both speed grades, whose netlists differ
+in size, share it, and measures the utilization after the macros are placed.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -34,19 +44,20 @@ and the macro sizes, and is measured again after the macros are placed.
      - statistics writes, curve lookup and grid writes below; driver link above
    * - Channels A and B
      - 62.4 um
-     - the rest of the row area for 45% utilization, split evenly, but at
-       least 60 um
+     - the rest of the row area for 45% utilization at the first synthesis,
+       split evenly, but at least 60 um, now fixed
    * - Register-file column
      - 60 um
      - at the inner corner of the L, beside the notch faces
    * - Utilization at the floorplan
-     - 45.1%
-     - cells with scan flip-flops and taps over 634,347 um2 of rows
+     - 45.8%
+     - cells with scan flip-flops and taps of the 90 MHz synthesis over
+       634,347 um2 of rows (45.1% for release 1.0's netlist)
 
 Utilization is standard-cell area, scan flip-flops and taps included, over the
-row area outside the macro halos. Channels A and B are first computed from the
+row area outside the macro halos. Channels A and B were first computed from the
 target area and then corrected by the rows that the snapped macro rows really
-leave. Each macro row is placed so that its top edge lies 0.8 um above a
+leave, which gave 62.4 um. Each macro row is placed so that its top edge lies 0.8 um above a
 multiple of 6.9 um, where the router reaches the macros' top pins.
 
 Macros

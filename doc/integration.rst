@@ -15,7 +15,7 @@ netlist and parasitics. Each grade has its own constraints and timing models.
 
 .. begin generated run
 
-The figures in the tables of this document come from the whole sign-off of commit 0ccfd5d in its release run (verdict PASS) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
+The figures in the tables of this document come from the whole sign-off of each grade on the layout of commit eccf5fa (FAIL at 75 MHz and FAIL at 90 MHz) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
 
 .. end generated run
 
@@ -76,24 +76,43 @@ slack of every data port. The tolerance is 20 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Grade
+     - Model
      - Port slacks compared
      - Largest setup gap (ps)
      - Largest hold gap (ps)
-   * - ss
+   * - 75 MHz
+     - ``ldim_ss.lib``
      - 492
-     - 5.5 (scan_out[5])
-     - 5.8 (cfg_rdata[3])
-   * - tt
+     - 7.0 (vout_data[43])
+     - 6.4 (scan_out[4])
+   * - 75 MHz
+     - ``ldim_tt.lib``
      - 492
-     - 4.6 (vout_data[39])
-     - 4.1 (vout_data[57])
-   * - ff
+     - 4.9 (vout_data[43])
+     - 4.2 (scan_out[1])
+   * - 75 MHz
+     - ``ldim_ff.lib``
      - 492
-     - 1.9 (vout_data[0])
-     - 4.7 (vout_data[48])
+     - 1.9 (vout_data[12])
+     - 4.0 (vout_data[52])
+   * - 90 MHz
+     - ``ldim_90_ss.lib``
+     - 492
+     - 7.0 (vout_data[43])
+     - 6.4 (scan_out[4])
+   * - 90 MHz
+     - ``ldim_90_tt.lib``
+     - 492
+     - 4.9 (vout_data[43])
+     - 4.2 (scan_out[1])
+   * - 90 MHz
+     - ``ldim_90_ff.lib``
+     - 492
+     - 1.9 (vout_data[12])
+     - 4.0 (vout_data[52])
 
-The reset ports' model slack exceeded the layout's by 0.69 to 2.55 ns.
+The reset ports' model slack exceeded the layout's by 0.73 to 2.39 ns.
 
 .. end generated model
 
@@ -244,7 +263,7 @@ The centre is the pin's coordinate along its edge.
      - met3
      - ``vout_vsync``
      - 1
-     - y = 499.46
+     - y = 572.90
    * - east
      - met3
      - ``vout_de``
@@ -538,148 +557,148 @@ layout it is 3.325 ns for ``scan_clk`` in shift at ss and 3.093 ns for
      - ss
      - ``pix_clk``
      - 4261
-     - 2.977
-     - 3.296
-     - 3.134
-     - 0.319
+     - 2.892
+     - 3.241
+     - 3.094
+     - 0.349
    * - func
      - ss
      - ``cfg_clk``
      - 480
-     - 2.650
-     - 2.872
-     - 2.745
-     - 0.222
+     - 2.278
+     - 2.518
+     - 2.376
+     - 0.240
    * - func
      - ss
      - ``led_clk``
      - 45
-     - 2.073
-     - 2.172
-     - 2.141
-     - 0.099
+     - 2.884
+     - 2.949
+     - 2.922
+     - 0.065
    * - func
      - tt
      - ``pix_clk``
      - 4261
-     - 1.723
-     - 1.904
-     - 1.828
-     - 0.181
+     - 1.626
+     - 1.836
+     - 1.747
+     - 0.210
    * - func
      - tt
      - ``cfg_clk``
      - 480
-     - 1.522
-     - 1.671
-     - 1.581
+     - 1.278
+     - 1.421
+     - 1.335
+     - 0.143
+   * - func
+     - tt
+     - ``led_clk``
+     - 45
+     - 1.650
+     - 1.693
+     - 1.678
+     - 0.042
+   * - func
+     - ff
+     - ``pix_clk``
+     - 4261
+     - 1.090
+     - 1.240
+     - 1.178
      - 0.150
    * - func
-     - tt
-     - ``led_clk``
-     - 45
-     - 1.177
-     - 1.234
-     - 1.216
-     - 0.058
-   * - func
-     - ff
-     - ``pix_clk``
-     - 4261
-     - 1.216
-     - 1.354
-     - 1.296
-     - 0.138
-   * - func
      - ff
      - ``cfg_clk``
      - 480
-     - 1.067
+     - 0.863
+     - 0.946
+     - 0.900
+     - 0.083
+   * - func
+     - ff
+     - ``led_clk``
+     - 45
+     - 1.124
+     - 1.154
+     - 1.144
+     - 0.030
+   * - shift
+     - ss
+     - ``pix_clk``
+     - 4261
+     - 3.143
+     - 3.492
+     - 3.345
+     - 0.349
+   * - shift
+     - ss
+     - ``cfg_clk``
+     - 480
+     - 3.080
+     - 3.319
+     - 3.178
+     - 0.240
+   * - shift
+     - ss
+     - ``led_clk``
+     - 45
+     - 3.075
+     - 3.140
+     - 3.112
+     - 0.065
+   * - shift
+     - tt
+     - ``pix_clk``
+     - 4261
+     - 1.767
+     - 1.977
+     - 1.889
+     - 0.210
+   * - shift
+     - tt
+     - ``cfg_clk``
+     - 480
+     - 1.750
+     - 1.893
+     - 1.807
+     - 0.143
+   * - shift
+     - tt
+     - ``led_clk``
+     - 45
+     - 1.747
+     - 1.789
+     - 1.774
+     - 0.042
+   * - shift
+     - ff
+     - ``pix_clk``
+     - 4261
+     - 1.183
+     - 1.333
+     - 1.271
+     - 0.150
+   * - shift
+     - ff
+     - ``cfg_clk``
+     - 480
+     - 1.188
+     - 1.271
+     - 1.225
+     - 0.083
+   * - shift
+     - ff
+     - ``led_clk``
+     - 45
      - 1.184
-     - 1.111
-     - 0.116
-   * - func
-     - ff
-     - ``led_clk``
-     - 45
-     - 0.818
-     - 0.859
-     - 0.846
-     - 0.041
-   * - shift
-     - ss
-     - ``pix_clk``
-     - 4261
-     - 3.088
-     - 3.407
-     - 3.246
-     - 0.319
-   * - shift
-     - ss
-     - ``cfg_clk``
-     - 480
-     - 3.041
-     - 3.263
-     - 3.136
-     - 0.222
-   * - shift
-     - ss
-     - ``led_clk``
-     - 45
-     - 3.052
-     - 3.151
-     - 3.121
-     - 0.099
-   * - shift
-     - tt
-     - ``pix_clk``
-     - 4261
-     - 1.787
-     - 1.967
-     - 1.892
-     - 0.181
-   * - shift
-     - tt
-     - ``cfg_clk``
-     - 480
-     - 1.751
-     - 1.901
-     - 1.811
-     - 0.150
-   * - shift
-     - tt
-     - ``led_clk``
-     - 45
-     - 1.744
-     - 1.802
-     - 1.784
-     - 0.058
-   * - shift
-     - ff
-     - ``pix_clk``
-     - 4261
-     - 1.258
-     - 1.395
-     - 1.338
-     - 0.138
-   * - shift
-     - ff
-     - ``cfg_clk``
-     - 480
-     - 1.228
-     - 1.344
-     - 1.272
-     - 0.116
-   * - shift
-     - ff
-     - ``led_clk``
-     - 45
-     - 1.218
-     - 1.259
-     - 1.247
-     - 0.041
+     - 1.213
+     - 1.204
+     - 0.030
 
-In shift the three trees' means lie 0.125 ns apart at ss, 0.108 ns apart at tt, 0.091 ns apart at ff.
+In shift the three trees' means lie 0.232 ns apart at ss, 0.114 ns apart at tt, 0.067 ns apart at ff.
 
 .. end generated clocks
 
@@ -751,13 +770,13 @@ south edge, where the scan pins are.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 600
-     - 2
+     - 592
+     - 0
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 592
-     - 0
+     - 600
+     - 2
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
@@ -766,18 +785,18 @@ south edge, where the scan pins are.
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 593
-     - 0
+     - 592
+     - 2
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 592
-     - 2
+     - 597
+     - 4
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - 593
-     - 2
+     - 0
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -786,8 +805,8 @@ south edge, where the scan pins are.
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 597
-     - 4
+     - 593
+     - 2
 
 .. end generated scan
 
@@ -807,50 +826,99 @@ the negative endpoint slacks.
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Grade
+     - Mode
      - Corner
      - Worst setup (ns)
      - Setup TNS (ns)
      - Worst hold (ns)
      - Hold TNS (ns)
-   * - func
+   * - 75 MHz
+     - func
      - ss_100C_1v60
-     - +0.403
+     - +2.419
      - 0.000
-     - +0.275
+     - +0.407
      - 0.000
-   * - func
+   * - 75 MHz
+     - func
      - tt_025C_1v80
-     - +4.674
+     - +4.804
      - 0.000
-     - +0.160
+     - +0.200
      - 0.000
-   * - func
+   * - 75 MHz
+     - func
      - ff_n40C_1v95
-     - +5.236
+     - +5.172
      - 0.000
-     - +0.097
+     - +0.117
      - 0.000
-   * - shift
+   * - 75 MHz
+     - shift
      - ss_100C_1v60
-     - +9.531
+     - +10.560
      - 0.000
-     - +0.492
+     - +0.559
      - 0.000
-   * - shift
+   * - 75 MHz
+     - shift
      - tt_025C_1v80
-     - +16.221
+     - +16.731
      - 0.000
-     - +0.201
+     - +0.257
      - 0.000
-   * - shift
+   * - 75 MHz
+     - shift
      - ff_n40C_1v95
-     - +18.003
+     - +18.021
      - 0.000
-     - +0.099
+     - +0.133
+     - 0.000
+   * - 90 MHz
+     - func
+     - ss_100C_1v60
+     - +0.197
+     - 0.000
+     - +0.407
+     - 0.000
+   * - 90 MHz
+     - func
+     - tt_025C_1v80
+     - +2.832
+     - 0.000
+     - +0.200
+     - 0.000
+   * - 90 MHz
+     - func
+     - ff_n40C_1v95
+     - +3.741
+     - 0.000
+     - +0.117
+     - 0.000
+   * - 90 MHz
+     - shift
+     - ss_100C_1v60
+     - +10.560
+     - 0.000
+     - +0.559
+     - 0.000
+   * - 90 MHz
+     - shift
+     - tt_025C_1v80
+     - +16.731
+     - 0.000
+     - +0.257
+     - 0.000
+   * - 90 MHz
+     - shift
+     - ff_n40C_1v95
+     - +18.021
+     - 0.000
+     - +0.133
      - 0.000
 
-Hold repair left 146 delay cells of 693 um2, 0.20% of the standard-cell area.
+Hold repair left 724 delay cells of 3261 um2, 0.91% of the standard-cell area.
 
 .. end generated timing
 
@@ -972,44 +1040,93 @@ points given under Supply.
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Power (mW)
-     - Share (%)
+   * - Part (mW)
+     - 75 MHz
+     - 90 MHz
    * - Total, tt, workload test
-     - 84.8
-     - 100
-   * - SRAM macros
-     - 59.0
-     - 69.5
+     - 85.2
+     - 94.9
+   * - SRAM macros, Liberty power on the workload
+     - 26.9
+     - 31.8
+   * - SRAM macros, 4 mW each counted for IR drop
+     - 32.0
+     - 32.0
    * - Sequential cells
-     - 12.2
-     - 14.3
+     - 12.1
+     - 14.4
    * - Clock network
-     - 9.4
-     - 11.1
+     - 9.5
+     - 11.2
    * - Combinational cells
-     - 4.3
-     - 5.0
+     - 4.6
+     - 5.6
    * - of which leakage
      - 0.1
-     - 0.2
+     - 0.1
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
+   * - SRAM, Liberty power (mW)
+     - 75 MHz
+     - 90 MHz
+   * - ``u_coef_ram0``
+     - 2.79
+     - 3.20
+   * - ``u_coef_ram1``
+     - 2.79
+     - 3.21
+   * - ``u_coef_ram2``
+     - 2.79
+     - 3.20
+   * - ``u_curve_ram``
+     - 1.93
+     - 2.22
+   * - ``u_grid_ram``
+     - 4.16
+     - 4.99
+   * - ``u_level_ram0``
+     - 4.16
+     - 4.99
+   * - ``u_level_ram1``
+     - 4.16
+     - 4.99
+   * - ``u_stats_ram``
+     - 4.16
+     - 4.99
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Rail
      - Worst drop (%)
      - Worst drop (mV)
      - Limit (%)
      - Where (um)
-   * - VDD
+   * - 75 MHz
+     - VDD
      - 0.236
      - 4.25
      - 3
      - ``u_level_ram1.u_sram`` (1089.97, 1345.03)
-   * - VSS
+   * - 75 MHz
+     - VSS
      - 0.162
      - 2.92
+     - 3
+     - ``u_grid_ram.u_sram`` (1813.09, 296.23)
+   * - 90 MHz
+     - VDD
+     - 0.260
+     - 4.68
+     - 3
+     - ``u_level_ram1.u_sram`` (1089.97, 1345.03)
+   * - 90 MHz
+     - VSS
+     - 0.179
+     - 3.22
      - 3
      - ``u_grid_ram.u_sram`` (1813.09, 296.23)
 

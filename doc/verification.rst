@@ -16,7 +16,11 @@ The bench drives ``pix_clk`` at the period given by ``+period_ns`` (13.333 ns
 unless given), ``cfg_clk`` at 40 ns and ``led_clk`` at 33.333 ns, each with its
 own phase. ``scan_clk`` never toggles, and ``scan_mode``, ``scan_en`` and
 ``scan_in`` are held at 0. Every run starts with all three resets asserted and
-releases them at different times.
+releases them at different times. The sign-off passes the period of its
+design description, 13.333 ns for the 75 MHz grade (``design.json``) and
+11.111 ns for the 90 MHz grade (``design_90.json``), so every run, and the
+gate-level and mutant runs built on them, is made at both periods. The
+testbench is the same for both.
 
 The inputs change at the falling edge of their clock, so the block samples
 them at the next rising edge in any simulator. The outputs are read at the

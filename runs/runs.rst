@@ -181,3 +181,21 @@ this file give the cause and fix of each.
      - 0
      - 338,884
      - ``15_release``
+   * - 90 MHz trial (eccf5fa): synthesis at 11.111 ns, placed in the pinned outline
+     - placement and clock trees, timed by class at 11.111 ns
+     - -0.977 placed, +0.357 after the tree's repair (estimates)
+     - 
+     - 
+     - 
+     - 
+     - 290,022 at floorplan, 341,474 placed (with taps)
+     - ``16_grade_trial``
+   * - one layout for both grades (eccf5fa), whole sign-off of each
+     - GDS, whole sign-off: all passed but record
+     - +2.419 (75 MHz), +0.197 (90 MHz)
+     - 0
+     - +0.117
+     - 0 edges short
+     - 0
+     - 348,873
+     - ``17_grade_closure``
