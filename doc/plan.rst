@@ -745,8 +745,11 @@ Per-lane copies of ``level`` would take that fan-out off the path for 60
 flip-flops (about 1,600 um2), and were held back because the trial met the aim
 without them and the area budget has little room.
 
-No class needed an RTL change, so the RTL stays as frozen and no change of a
-unit's stages went to review. The trial's standard-cell area is 1.1% above the
+Area is recovered where paths have slack. Synthesis spends area only on
+paths that fail its period, and the repair after the tree sized 2,377 of the
+7,683 cells that it changed down, which left the area 0.1% below the placed
+design's. No class needed an RTL change, so the RTL stays as frozen and no
+change of a unit's stages went to review. The trial's standard-cell area is 1.1% above the
 release's at the floorplan (45.8% against 45.3% utilization) and 1.5% above it
 once placed. On the routed layout it is 2.9% above, most of the rest being hold
 buffers. The sign-off figures of both grades are in ``integration.rst``.

@@ -130,7 +130,7 @@ apart, is in the specification's table. Its total is 3,963 um2.
 The placed trial still fails in eight classes, by up to 0.98 ns, led by the
 level broadcast. Its path is the fan-out of the engine's ``level`` register to
 the partial products of all six lanes, 2.0 ns of inverters and buffers ahead of
-three ``fa_1`` sums. The repair after the tree resized 7,683 cells, removed
+three ``fa_1`` sums. The repair after the tree resized 7,683 cells (2,377 of them down), removed
 2,038 buffers and inserted 1,021, for 0.1% less area, and brought every class
 to at least +0.357 ns with propagated clocks (its own figure +0.304 ns). No
 RTL change was made, and per-lane copies of ``level`` were kept as the next
