@@ -148,7 +148,7 @@ signoff:
 	    > $(BUILD)/signoff-90.log 2>&1 & grade=$$!; \
 	test -z "$$released" || wait $$released || status=1; \
 	wait $$grade || status=1; \
-	tail -3 $(BUILD)/signoff.log $(BUILD)/signoff-90.log; \
+	tail -n 3 $(BUILD)/signoff.log $(BUILD)/signoff-90.log; \
 	$(MAKE) --no-print-directory report-clocks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \

@@ -19,5 +19,5 @@ grade=$!
 status=0
 wait $released || status=1
 wait $grade || status=1
-tail -4 build/signoff-early.log build/signoff-early-90.log
+tail -n 4 build/signoff-early.log build/signoff-early-90.log
 exit $status
