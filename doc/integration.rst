@@ -15,7 +15,7 @@ netlist and parasitics. Each grade has its own constraints and timing models.
 
 .. begin generated run
 
-The figures in the tables of this document come from the whole sign-off of each grade on the layout of commit eccf5fa (PASS at 75 MHz and PASS at 90 MHz) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
+The figures in the tables of this document come from the whole sign-off of each grade on the layout of commit ec8e020 (PASS at 75 MHz and PASS at 90 MHz) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
 
 .. end generated run
 

@@ -199,3 +199,12 @@ this file give the cause and fix of each.
      - 0
      - 348,873
      - ``17_grade_closure``
+   * - release 1.1 (ec8e020), clean checkout, whole sign-off of both grades and release runs
+     - GDS, whole sign-off and ``--release`` of both grades: SIGNOFF PASS
+     - +2.419 (75 MHz), +0.197 (90 MHz)
+     - 0
+     - +0.117
+     - 0 edges short
+     - 0
+     - 348,873
+     - ``18_release_1_1``
