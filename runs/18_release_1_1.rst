@@ -5,8 +5,8 @@ Commit ec8e020 is the release commit. It holds the frozen RTL and testbench of
 release 1.0, the 90 MHz constraints and sign-off variant, the layout scripts
 with the outline and pins pinned to release 1.0, the record of both grades in
 ``runs/signoff.csv``, and the hand-off of both grades. Two runs were made on
-it, in a fresh clone at ``/work/rel11`` with an empty build folder, where the
-locked limits can be compared.
+it, in a fresh clone with an empty build folder, placed where the locked
+limits can be compared.
 
 Whole run from a clean checkout
 -------------------------------
@@ -85,11 +85,18 @@ The figures equal those of ``17_grade_closure`` and ``runs/signoff.csv``.
      - 0.236%
      - 0.260%
 
+CI
+--
+
+CI of commit 3977cff, which adds only documents to the release commit, ran
+on a clean clone with an empty HOME in 11 minutes 2 seconds and ended with
+``11 passed, 0 failed``, both grades' early sign-offs of the placed layout
+among them. An earlier run on 41e7fef had failed its flow step at the tail of
+the two early sign-off logs, after both had passed, and ec8e020 mended that.
+
 Not run
 -------
 
-CI was run on a clean clone of 41e7fef before the release commit, which
-differs from it in the two tail commands only (``.ci/run`` with an empty
-HOME, 9 minutes 30 seconds). Every step passed but the flow step, which failed
-at the tail of the two early sign-off logs after both had passed. The release
-commit's CI is recorded in the README.
+Capture mode in the scan flip-flops, the FRAMES counter wrap, more than 127
+skipped sets and blanking below the minimum are not simulated, as in release
+1.0. The SRAM paths remain estimates on typical views.
