@@ -312,6 +312,7 @@ module ldim
 
   ldim_sram_2k u_stats_ram (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(pix_clk_root),
     .en0(stats_port0_en),
     .we0(stats_port0_we),
@@ -451,6 +452,7 @@ module ldim
 
   ldim_sram_2k u_level_ram0 (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(pix_clk_root),
     .en0(bank_port0_en[0]),
     .we0(bank_port0_we[0]),
@@ -466,6 +468,7 @@ module ldim
 
   ldim_sram_2k u_level_ram1 (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(pix_clk_root),
     .en0(bank_port0_en[1]),
     .we0(bank_port0_we[1]),
@@ -532,6 +535,7 @@ module ldim
   // coefficient tables, one for each pair of lanes
   ldim_sram_2k u_coef_ram0 (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(cfg_clk_root),
     .en0(table_en[0]),
     .we0(table_we),
@@ -547,6 +551,7 @@ module ldim
 
   ldim_sram_2k u_coef_ram1 (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(cfg_clk_root),
     .en0(table_en[1]),
     .we0(table_we),
@@ -562,6 +567,7 @@ module ldim
 
   ldim_sram_2k u_coef_ram2 (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(cfg_clk_root),
     .en0(table_en[2]),
     .we0(table_we),
@@ -578,6 +584,7 @@ module ldim
   // gamma curve
   ldim_sram_1k u_curve_ram (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(cfg_clk_root),
     .en0(table_en[3]),
     .we0(table_we),
@@ -598,6 +605,7 @@ module ldim
 
   ldim_sram_2k u_grid_ram (
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clk0(pix_clk_root),
     .en0(grid_write_en),
     .we0(1'b1),

@@ -1,5 +1,6 @@
 module ldim_sram_2k (
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        clk0,
   input  logic        en0,
@@ -17,17 +18,37 @@ module ldim_sram_2k (
 
   logic [31:0] dout0;
   logic [31:0] dout1;
+  logic        sram_clk0;
+  logic        sram_clk1;
+
+  // each port is clocked only in the cycles where it is selected: the enable is the select that the
+  // macro samples at that edge, from the domain of the port's clock. A port without an edge keeps its
+  // read data, and the capture registers below use read data only in the cycle after a selected read.
+  // Scan shift opens both gates.
+  ldim_clock_gate u_clock_gate0 (
+    .clk(clk0),
+    .enable(en0),
+    .test_enable(scan_en),
+    .gated_clk(sram_clk0)
+  );
+
+  ldim_clock_gate u_clock_gate1 (
+    .clk(clk1),
+    .enable(en1),
+    .test_enable(scan_en),
+    .gated_clk(sram_clk1)
+  );
 
   // chip selects are held inactive while the chains shift
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
-    .clk0(clk0),
+    .clk0(sram_clk0),
     .csb0(~en0 | scan_mode),
     .web0(~we0),
     .wmask0(wmask0),
     .addr0(addr0),
     .din0(wdata0),
     .dout0(dout0),
-    .clk1(clk1),
+    .clk1(sram_clk1),
     .csb1(~en1 | scan_mode),
     .addr1(addr1),
     .dout1(dout1)
