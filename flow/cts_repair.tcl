@@ -1,3 +1,4 @@
+source $::env(LDIM_ROOT)/flow/clock_trunk.tcl
 attach_sram_clocks
 
 # port budgets count from the built tree, so the constraints are read again before repair

@@ -77,7 +77,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/floorplan.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $@
 
-PLACE_KEY := $(call content_key,flow/global_place.tcl flow/sram_capture.tcl flow/input_buffers.tcl flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
+PLACE_KEY := $(call content_key,flow/global_place.tcl flow/sram_capture.tcl flow/gate_enables.tcl flow/input_buffers.tcl flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
 PLACE_STAMP = $(FLOW_DIR)/place.$(PLACE_KEY)
 
 .PHONY: place
@@ -90,7 +90,7 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	touch $@
 
 # clock trees, and repair on the built trees
-CTS_KEY := $(call content_key,flow/cts_setup.tcl flow/sram_clocks.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/leaf_split.tcl flow/scan_balance.tcl \
+CTS_KEY := $(call content_key,flow/cts_setup.tcl flow/sram_clocks.tcl flow/clock_trunk.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/leaf_split.tcl flow/scan_balance.tcl \
     flow/modes.tcl $(PLACE_STAMP))
 CTS_STAMP = $(FLOW_DIR)/cts.$(CTS_KEY)
 
@@ -222,6 +222,16 @@ check-floorplan-case: $(PLACE_STAMP)
 
 # the layout's own checks on the final DEF, timed with the final extraction
 LAYOUT_ENV = DEF=$(FINAL_DIR)/ldim.def SPEF=$(RESULTS)/6_final.spef MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
+
+# latest sink and skew of the placed trees at ss, in both modes, before routing
+.PHONY: report-clocks-placed
+report-clocks-placed: $(CTS_STAMP)
+	mkdir -p $(TRIAL_DIR)
+	for mode in func shift; do \
+	    DEF=$(FLOW_DIR)/cts.def SPEF=placement CORNER=ss MODE=$$mode MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	        $(PNR_RUN) scripts/clock_report.tcl > $(TRIAL_DIR)/clocks_placed_$$mode.log 2>&1; \
+	    grep -E "^(PASS|FAIL)|^      " $(TRIAL_DIR)/clocks_placed_$$mode.log; \
+	done
 
 .PHONY: check-scan check-hold report-clocks check-layout
 check-layout: check-scan check-hold

@@ -56,6 +56,27 @@ if {$branch ne "NULL" && [string match *clkbuf* [[$branch getMaster] getName]] &
     estimate_parasitics -placement
 }
 
+# the scan clock port drove the pix_clk mux beside it and the scan tree's first inverter (about 0.04 pF),
+# whose load slowed the edge into the mux: in shift every pix_clk sink came 0.25 ns later than in func.
+# The rest of the port's loads go behind a small buffer at the port, so the mux sees a fast edge; the
+# other trees are then balanced against pix_clk as before.
+set port_net [[$block findBTerm scan_clk] getNet]
+set others {}
+foreach iterm [$port_net getITerms] {
+    if {$iterm ne $pix_input} {
+        lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+if {[$pix_input getNet] eq $port_net && [llength $others]} {
+    set dbu [$block getDefUnits]
+    lassign [[$block findInst u_pix_clock_mux.u_mux] getLocation] mux_x mux_y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $others \
+        -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) - 2.72}]] \
+        -buffer_name scan_clock_entry -net_name scan_clock_entry
+    estimate_parasitics -placement
+    puts "scan balance: [llength $others] loads of the scan clock port behind their own buffer"
+}
+
 set_mode shift
 set pix_mean [shift_mean [$block findInst u_pix_clock_mux.u_mux]]
 foreach name {u_cfg_clock_mux.u_mux u_led_clock_mux.u_mux} {
@@ -80,8 +101,19 @@ foreach name {u_cfg_clock_mux.u_mux u_led_clock_mux.u_mux} {
             break
         }
         set input [$leaf findITerm A]
+        set kept [$input getNet]
         $input disconnect
         $input connect [[$second findITerm A] getNet]
+        estimate_parasitics -placement
+
+        # over a long trunk the two inverters were repeaters, and the tree comes later without them
+        if {[shift_mean $mux] >= $mean} {
+            $input disconnect
+            $input connect $kept
+            estimate_parasitics -placement
+            puts [format "scan balance: %s kept its inverters, which gained nothing" $name]
+            break
+        }
         foreach inverter [list $first $second] {
             set loads 0
             foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {

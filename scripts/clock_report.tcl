@@ -1,4 +1,5 @@
 # usage: DEF=ldim.def SPEF=ldim.spef CORNER=ss|tt|ff MODE=func|shift MACRO_LEFS="..." MACRO_LIBS="..." openroad -exit scripts/clock_report.tcl
+# SPEF=placement estimates the wires of a placed tree instead
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(CORNER)
@@ -20,10 +21,17 @@ foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
 read_def $::env(DEF)
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/ldim_$mode.sdc
-set_propagated_clock [all_clocks]
+if {$::env(SPEF) eq "placement"} {
+    read_sdc constraints/ldim_$mode.sdc
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(SPEF)
+    read_sdc constraints/ldim_$mode.sdc
+    set_propagated_clock [all_clocks]
+}
 
 # sinks of each tree: register and latch clock pins and SRAM clock pins, traced from its root mux
 set block [ord::get_db_block]
