@@ -56,8 +56,11 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(LDIM_ROOT)/flow/cts_setup.tcl
 # the trunks are inverters, each stage about half a buffer's delay at ss, which cut the insertion delay
 # by 0.5 to 0.7 ns. Leaves are clkbuf_16, which keeps register clock pins under 150 ps at tt once routed.
+# Every level but the leaves gets the rule of double width and spacing, which took 38 ps off the latest
+# sink in shift once routed (runs/20_power_closure).
 export CTS_ARGS = $(CTS_SKEW_ARGS) -sink_clustering_size 64 -sink_clustering_max_diameter 120 \
-    -buf_list "sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16" -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16
+    -buf_list "sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16" -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
+    -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LDIM_ROOT)/flow/cts_repair.tcl
 

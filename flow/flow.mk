@@ -244,7 +244,8 @@ check-hold: $(FINISH_STAMP)
 	$(LAYOUT_ENV) $(PNR_RUN) scripts/hold_buffers.tcl > $(FINAL_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)|^standard cells|^hold cells" $(FINAL_DIR)/hold_buffers.log; exit $$status
 
-# clock trees with the sign-off's extraction of each corner, so make signoff runs this after the sign-off
+# clock trees with the sign-off's extraction of each corner, so make signoff runs this after the sign-off.
+# The functional mode is read with the layout's constraints, so the gate enables are timed at 90 MHz.
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/parasitics
 CLOCK_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
 
@@ -254,7 +255,8 @@ report-clocks: $(FINISH_STAMP)
 	    for entry in $(CLOCK_CORNERS); do \
 	        corner=$${entry%%:*}; spef=$(SIGNOFF_PARASITICS)/$${entry#*:}.spef; \
 	        test -f $$spef || { echo "no $$spef, run the sign-off first"; status=1; continue; }; \
-	        $(LAYOUT_ENV) SPEF=$$spef CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_report.tcl \
+	        sdc=$$(test $$mode = func && echo $(LAYOUT_SDC)); \
+	        $(LAYOUT_ENV) SPEF=$$spef CORNER=$$corner MODE=$$mode SDC=$$sdc $(PNR_RUN) scripts/clock_report.tcl \
 	            > $(FINAL_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep -E "^(PASS|FAIL)" $(FINAL_DIR)/clocks_$${mode}_$$corner.log; \
 	    done; \

@@ -1,11 +1,14 @@
 # the tree builder clocks SRAMs on a macro tree of their own, well ahead of the registers. Each SRAM
 # clock pin is driven by the clock gate of its port, whose input is taken off before the trees are
 # built and hung on the tree after, at a stage near the pin: the gate takes the place of the stages
-# below that tap, so no stage is added in series. Of the taps that carry the clock upright within
-# reach, the one is taken that brings the pin nearest the mean arrival of the tree's registers.
+# below that tap, so no stage is added in series.
 
-# the port gate into one SRAM clock pin at ss, to rank the taps before they are timed
+# the port gate into one SRAM clock pin and an inverter at a tap, at ss, to rank the taps before they
+# are timed, and what routing added to the pins against the registers
 set ::sram_gate_delay 0.42
+set ::sram_inverter_delay 0.15
+set ::sram_routed_lag 0.1
+
 proc detach_sram_clocks {} {
     set block [ord::get_db_block]
     set ::sram_clock_gates {}
@@ -34,13 +37,15 @@ proc detach_sram_clocks {} {
 proc attach_sram_clocks {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
+    set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
     foreach entry $::sram_clock_gates {
         lassign $entry name pin gate_name root
         set gate [$block findInst $gate_name]
         lassign [[[$block findInst $name] findITerm $pin] getAvgXY] found x y
 
-        # nets of the root's tree that carry the clock upright, and the mean arrival at its registers;
-        # the walk keeps to the root's own clock, since a leaf behind a clock gate carries a gated one
+        # nets of the root's tree that feed no register, with their sense, and the mean arrival at its
+        # registers; the walk keeps to the root's own clock, since a leaf behind a clock gate carries a
+        # gated one
         set taps {}
         set sum 0.0
         set sinks 0
@@ -48,20 +53,25 @@ proc attach_sram_clocks {} {
         while {[llength $queue]} {
             set queue [lassign $queue item]
             lassign $item net inverted
-            set driver [[$net getFirstOutput] getInst]
+            set driver [$net getFirstOutput]
             set distance inf
             set registers 0
             foreach iterm [$net getITerms] {
                 lassign [$iterm getAvgXY] found pin_x pin_y
-                set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+                if {abs($pin_x - $x) + abs($pin_y - $y) < $distance} {
+                    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+                    set tap_x $pin_x
+                    set tap_y $pin_y
+                }
                 if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *clkp* [[[$iterm getInst] getMaster] getName]]} {
                     incr registers
                 }
             }
             # a register net would put the gate in series with a leaf
-            if {!$inverted && !$registers && [regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName]]} {
-                lappend taps [list $net $distance \
-                    [get_property [get_pins [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]] arrival_max_rise]]
+            if {!$registers && [regexp {__(clk)?(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+                set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+                set arrival [get_property $driver_pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+                lappend taps [list $net $distance $arrival $inverted $tap_x $tap_y]
             }
             foreach load [$net getITerms] {
                 set inst [$load getInst]
@@ -84,40 +94,67 @@ proc attach_sram_clocks {} {
             }
         }
 
-        # within reach of the pin, the three taps whose arrival and the gate's delay come nearest the
-        # registers' mean are tried, and the one that brings the pin nearest it is kept
-        set mean [expr {$sum / $sinks}]
+        # The gate is slower than the leaf buffers beside it (0.6 against 0.35 ns at ss with the same
+        # input), so it may also take a tap of the other sense one stage higher, through an inverter of
+        # its own at the tap. Within reach of the pin, the three taps whose estimate comes nearest the
+        # aim are timed and the one that brings the pin nearest it is kept. Routed, the pins came 0.09
+        # to 0.15 ns later against the registers than these estimated wires had them, so the aim is the
+        # registers' mean less 0.1 ns.
+        set aim [expr {$sum / $sinks - $::sram_routed_lag}]
         set nearest [tcl::mathfunc::min {*}[lmap tap $taps {lindex $tap 1}]]
         set reach [expr {max($nearest + 150 * $dbu, 250 * $dbu)}]
         set ranked {}
         foreach tap $taps {
-            lassign $tap net distance arrival
+            lassign $tap net distance arrival inverted
             if {$distance <= $reach} {
-                lappend ranked [list {*}$tap [expr {abs($arrival + $::sram_gate_delay - $mean)}]]
+                set estimate [expr {$arrival + $::sram_gate_delay + ($inverted ? $::sram_inverter_delay : 0.0)}]
+                lappend ranked [list {*}$tap [expr {abs($estimate - $aim)}]]
             }
         }
-        set best ""
-        set best_error inf
         set gate_input [$gate findITerm CLK]
         set sram_pin [get_pins $name/$pin]
-        foreach tap [lrange [lsort -real -index 3 $ranked] 0 2] {
-            lassign $tap net distance arrival
-            $gate_input connect $net
+        set best ""
+        set best_error inf
+        foreach tap [lrange [lsort -real -index 6 $ranked] 0 2] {
+            lassign $tap net distance arrival inverted tap_x tap_y
+            set inverter [sram_clock_feed $block $gate_input $net $inverted $tap_x $tap_y $inverter_master]
             estimate_parasitics -placement
-            set error [expr {abs([get_property $sram_pin arrival_max_rise] - $mean)}]
+            set error [expr {abs([get_property $sram_pin arrival_max_rise] - $aim)}]
             $gate_input disconnect
+            if {$inverter ne ""} {
+                set inverted_net [[$inverter findITerm Y] getNet]
+                odb::dbInst_destroy $inverter
+                odb::dbNet_destroy $inverted_net
+            }
             if {$error < $best_error} {
-                lassign $tap best best_distance best_arrival
+                set best $tap
                 set best_error $error
             }
         }
-        $gate_input connect $best
+        lassign $best net distance arrival inverted tap_x tap_y
+        sram_clock_feed $block $gate_input $net $inverted $tap_x $tap_y $inverter_master
         estimate_parasitics -placement
-        set best_pin [get_property $sram_pin arrival_max_rise]
-
-        lassign [$gate getLocation] gate_x gate_y
-        puts [format "sram clocks: %s/%s behind %s, on %s (%.3f ns), pin %.3f ns against the registers' %.3f ns, tap %.0f um away, gate %.0f um from the pin" \
-            $name $pin $gate_name [$best getName] $best_arrival $best_pin $mean [expr {$best_distance / double($dbu)}] \
-            [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($dbu)}]]
+        puts [format "sram clocks: %s/%s behind %s, on %s%s (%.3f ns), pin %.3f ns against an aim of %.3f ns, tap %.0f um from the pin" \
+            $name $pin $gate_name [$net getName] [expr {$inverted ? " through its own inverter" : ""}] $arrival \
+            [get_property $sram_pin arrival_max_rise] $aim [expr {$distance / double($dbu)}]]
     }
+    global_connect
+}
+
+# the gate's clock input on a tap, through an inverter at the tap where the tap carries the clock inverted
+proc sram_clock_feed {block gate_input net inverted tap_x tap_y master} {
+    if {!$inverted} {
+        $gate_input connect $net
+        return ""
+    }
+    set gate_name [[$gate_input getInst] getName]
+    set inverter [odb::dbInst_create $block $master "${gate_name}_clock_inverter"]
+    set inverted_net [odb::dbNet_create $block "${gate_name}_clock"]
+    $inverted_net setSigType CLOCK
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted_net
+    $inverter setLocation $tap_x $tap_y
+    $inverter setPlacementStatus PLACED
+    $gate_input connect $inverted_net
+    return $inverter
 }

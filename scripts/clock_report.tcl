@@ -1,5 +1,6 @@
 # usage: DEF=ldim.def SPEF=ldim.spef CORNER=ss|tt|ff MODE=func|shift MACRO_LEFS="..." MACRO_LIBS="..." openroad -exit scripts/clock_report.tcl
-# SPEF=placement estimates the wires of a placed tree instead
+# SPEF=placement estimates the wires of a placed tree instead. SDC, if given, replaces the mode's constraints
+# (the clock gates' enables are timed at its periods).
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(CORNER)
@@ -22,14 +23,18 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_def $::env(DEF)
 set ::clock_tree_built 1
+set sdc constraints/ldim_$mode.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+    set sdc $::env(SDC)
+}
 if {$::env(SPEF) eq "placement"} {
-    read_sdc constraints/ldim_$mode.sdc
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     estimate_parasitics -placement
 } else {
     read_spef $::env(SPEF)
-    read_sdc constraints/ldim_$mode.sdc
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
 }
 
@@ -91,6 +96,20 @@ foreach {tree root} {pix u_pix_clock_mux.u_mux cfg u_cfg_clock_mux.u_mux led u_l
         $status $mode $corner $tree [llength $times] $first $last $mean $skew [dict get $skew_limit $tree] $early_least $late_most]
     puts "      earliest [lindex $names [lindex $order 0]], latest [lindex $names [lindex $order end]]"
     puts [format "      slowest edge %.3f ns at %s" $slew_most $slew_pin]
+}
+
+# each clock gate's enable, timed against the gate's own clock pin at the constraints' period
+if {$mode eq "func"} {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        set clock_pin [get_pins $name/CLK]
+        set clock_arrival [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+        puts [format "      gate %-42s clock pin %.3f ns  enable setup slack %.3f ns  hold slack %.3f ns" $name \
+            $clock_arrival [get_property [get_pins $name/GATE] slack_max] [get_property [get_pins $name/GATE] slack_min]]
+    }
 }
 
 # in shift the three trees hang on one clock
