@@ -5,6 +5,11 @@ patience = 4
 [vars]
 grade = "75"
 
+# the standard-cell area of this release: release 1.1's 348,873 um2 plus 1%, counted net
+[[goal]]
+figure = "cell_area_um2"
+max = 352362
+
 [files]
 synth = "build/synth/ldim.v"
 def = "build/flow/final/ldim.def"
