@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second reading of the
 plan against the requirements added cases S1 to S3, and the plan of the 90 MHz
-speed grade was read the same way before its trial (G1 to G3). Each accepted finding
+speed grade was read the same way before its trial (G1 to G3), as was the plan
+of the power recovery (P1 to P3). Each accepted finding
 changed the specification, and each is covered by a bench run, an assertion, a
 script or a sign-off check, named in the last column. The run names are those
 of ``design.json`` and ``doc/verification.rst``.
@@ -181,3 +182,50 @@ of ``design.json`` and ``doc/verification.rst``.
        11.111 ns in the grade's constraints and integration notes.
      - ``signoff`` exceptions and constrained of ``ldim-90``, the integration
        notes' table.
+   * - P1
+     - A clock gate added in series with an SRAM pin's feed breaks insertion
+       delay and skew. The gate with test enable delays 0.32 to 0.42 ns at ss
+       into one SRAM pin and 0.49 to 0.66 ns into a bank branch of 0.06 pF. In
+       shift at ss, release 1.1's sinks arrive at 3.143 to 3.492 ns, so a pin
+       at the mean would end at 3.67 to 3.77 ns and skew would grow to 0.52 to
+       0.63 ns. The release is already 42 ps short of a 50 ps margin.
+     - serious
+     - Each port gate takes the place of existing stages from a tap of its
+       tree near the pin, chosen by timing so that the pin lands nearest the
+       registers' mean arrival. The missing margin was found at the
+       ``scan_clk`` entry, where the scan tree's first inverter loaded the port
+       beside the ``pix_clk`` mux, and at the root muxes and first inverters,
+       which are now sized by timing. Each enable is timed against its gate's
+       own clock pin.
+     - The placed tree's clock report in both modes at ss
+       (``make report-clocks-placed``, run ``19_power_trial``),
+       ``make report-clocks`` on the sign-off's extraction, and the sign-off's
+       ``clock_latency_ns`` and slack.
+   * - P2
+     - The SRAM saving was underestimated and the port schedule misread. At
+       27.6 pJ a cycle a 2 KB port draws 2.07 mW at 75 MHz whether selected or
+       not. Coefficient reads and the newer level bank's read are selected
+       about 47% of cycles, the older bank's read about 0%, statistics about
+       3%, curve reads 1.7%, grid reads about 17%, grid writes 1.7% and the
+       ``cfg_clk`` writes about 0%. Gating every port brings the block's own
+       power to about 30.9 and 36.6 mW with no register-bank gate.
+     - minor
+     - The specification measures each port's share from the workload's chip
+       selects and each register bank's from its enable pins, and gives the
+       saving of each. The goal is 35% below release 1.1 (at most 34.6 mW at
+       75 MHz and 40.9 mW at 90 MHz). A register bank gets a gate only where
+       its row shows a saving worth its area and its place in the tree.
+     - ``scripts/power_table.py`` on the sign-off's per-instance power of
+       release 1.1 and of this release, and the ``power`` goal of both
+       grades in ``signoff/ldim.toml``.
+   * - P3
+     - Two area caps conflict. The speed grade allowed 3% over release 1.0,
+       which leaves about 350 um2 after release 1.1, while the plan allowed 1%
+       over release 1.1. Sixteen port gates and their enable logic take about
+       740 um2.
+     - minor
+     - The cap for this release is release 1.1's standard-cell area plus 1%,
+       at most 352,362 um2 by the sign-off's ``cell_area_um2``, counted net.
+       The die stays frozen.
+     - The sign-off's ``cell_area_um2`` goal and ``die_area_um2``, the
+       floorplan check's utilization.
