@@ -26,9 +26,14 @@ repair_routed_timing -setup_margin 0.25 -hold_margin $::env(HOLD_SLACK_MARGIN) \
 repair_routed_timing -setup_margin 0.25 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -extract_args "-ext_model_file $max_rules" -design_args "-slew_margin 35 -cap_margin 35"
 
-# drivers that this extraction reads over 0.62 ns, where the sign-off may read 0.75 ns
+# drivers whose nets this extraction reads over 0.62 ns, where the sign-off may read 0.75 ns, and SRAM
+# outputs near their load limit, in rounds until one finds nothing
 source $::env(LDIM_ROOT)/tools/eco_slew.tcl
-eco_slew $max_rules 0.62
+for {set round 0} {$round < 4} {incr round} {
+    if {![eco_slew $max_rules 0.62]} {
+        break
+    }
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
