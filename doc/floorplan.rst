@@ -126,10 +126,14 @@ there too: from the south edge, its wire and two inverters had put 0.48 ns on
 every tree in shift and the insertion delay over 3.5 ns at ss. The coefficient and curve SRAMs have
 ``clk0`` on the ``cfg_clk`` tree and ``clk1`` on the ``pix_clk`` tree. The level
 unit and the light-spread engine hang on clock gates of the ``pix_clk`` tree.
-The trees are built with the SRAM clock pins as sinks and each SRAM clock pin
-has its own buffer, hung ahead of the nearest ungated leaf of its tree. The
-trunks are built from inverters, because at ss every buffer stage takes 0.4 to
-0.5 ns, and slow leaves are split in two by location. In shift mode the three trees behind the muxes are balanced
+Each SRAM clock pin is driven by the clock gate of its port. The trees are
+built without the gates, and each gate is then hung on a tap of its own tree
+near its pin, chosen by timing (``flow/sram_clocks.tcl``). The trunks are built
+from inverters, because at ss every buffer stage takes 0.4 to 0.5 ns, and carry
+a rule of double width and spacing on every level but the leaves. Each root mux
+and the first inverter after it are sized together by timing, and slow leaves
+are split in two by location. The scan clock reaches the ``pix_clk`` mux alone,
+and the other two muxes through a clkbuf_16 at the port. In shift mode the three trees behind the muxes are balanced
 to within 0.5 ns, because the scan flip-flops time the functional crossings
 between trees on ``scan_clk``.
 

@@ -15,7 +15,7 @@ netlist and parasitics. Each grade has its own constraints and timing models.
 
 .. begin generated run
 
-The figures in the tables of this document come from the whole sign-off of each grade on the layout of commit ec8e020 (PASS at 75 MHz and PASS at 90 MHz) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
+The figures in the tables of this document come from the whole sign-off of each grade on the layout of commit 7914f8f (PASS at 75 MHz and PASS at 90 MHz) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
 
 .. end generated run
 
@@ -84,35 +84,35 @@ slack of every data port. The tolerance is 20 ps.
    * - 75 MHz
      - ``ldim_ss.lib``
      - 492
-     - 7.0 (vout_data[43])
-     - 6.4 (scan_out[4])
+     - 9.2 (vout_data[11])
+     - 5.1 (vout_data[39])
    * - 75 MHz
      - ``ldim_tt.lib``
      - 492
-     - 4.9 (vout_data[43])
-     - 4.2 (scan_out[1])
+     - 4.9 (vout_data[38])
+     - 3.5 (vout_data[20])
    * - 75 MHz
      - ``ldim_ff.lib``
      - 492
-     - 1.9 (vout_data[12])
-     - 4.0 (vout_data[52])
+     - 1.7 (vout_data[39])
+     - 1.9 (vout_data[39])
    * - 90 MHz
      - ``ldim_90_ss.lib``
      - 492
-     - 7.0 (vout_data[43])
-     - 6.4 (scan_out[4])
+     - 9.2 (vout_data[11])
+     - 5.1 (vout_data[39])
    * - 90 MHz
      - ``ldim_90_tt.lib``
      - 492
-     - 4.9 (vout_data[43])
-     - 4.2 (scan_out[1])
+     - 4.9 (vout_data[38])
+     - 3.5 (vout_data[20])
    * - 90 MHz
      - ``ldim_90_ff.lib``
      - 492
-     - 1.9 (vout_data[12])
-     - 4.0 (vout_data[52])
+     - 1.7 (vout_data[39])
+     - 1.9 (vout_data[39])
 
-The reset ports' model slack exceeded the layout's by 0.73 to 2.39 ns.
+The reset ports' model slack exceeded the layout's by 0.65 to 1.94 ns.
 
 .. end generated model
 
@@ -261,14 +261,14 @@ The centre is the pin's coordinate along its edge.
      - y = 494.02
    * - east
      - met3
-     - ``vout_vsync``
-     - 1
-     - y = 572.90
-   * - east
-     - met3
      - ``vout_de``
      - 1
      - y = 1,054.34
+   * - east
+     - met3
+     - ``vout_vsync``
+     - 1
+     - y = 1,055.70
    * - notch, south face
      - met2
      - ``cfg_ack``
@@ -537,8 +537,9 @@ arrival, the insertion delay is the latest sink and the skew the spread over
 all sinks of the tree, SRAM clock pins included. The mean over all sinks is
 given beside them. The sign-off reports a second figure, the mean over the
 rising-edge registers alone, from which the port budgets count. On this
-layout it is 3.325 ns for ``scan_clk`` in shift at ss and 3.093 ns for
-``pix_clk`` in func at ss (run ``17_grade_closure``).
+layout it is 3.240 ns for ``scan_clk`` in shift at ss and 3.196 ns for
+``pix_clk`` in func at ss (run ``20_power_closure``; release 1.1: 3.325 and
+3.093 ns).
 
 .. begin generated clocks
 
@@ -557,150 +558,286 @@ layout it is 3.325 ns for ``scan_clk`` in shift at ss and 3.093 ns for
      - ss
      - ``pix_clk``
      - 4261
-     - 2.892
-     - 3.241
-     - 3.094
-     - 0.349
+     - 2.979
+     - 3.364
+     - 3.197
+     - 0.385
    * - func
      - ss
      - ``cfg_clk``
      - 480
-     - 2.278
-     - 2.518
-     - 2.376
-     - 0.240
+     - 2.267
+     - 2.626
+     - 2.493
+     - 0.359
    * - func
      - ss
      - ``led_clk``
      - 45
-     - 2.884
-     - 2.949
-     - 2.922
-     - 0.065
+     - 2.197
+     - 2.287
+     - 2.238
+     - 0.090
    * - func
      - tt
      - ``pix_clk``
      - 4261
-     - 1.626
-     - 1.836
-     - 1.747
-     - 0.210
+     - 1.680
+     - 1.949
+     - 1.827
+     - 0.269
    * - func
      - tt
      - ``cfg_clk``
      - 480
-     - 1.278
-     - 1.421
-     - 1.335
-     - 0.143
+     - 1.239
+     - 1.461
+     - 1.409
+     - 0.221
    * - func
+     - tt
+     - ``led_clk``
+     - 45
+     - 1.258
+     - 1.318
+     - 1.284
+     - 0.060
+   * - func
+     - ff
+     - ``pix_clk``
+     - 4261
+     - 1.127
+     - 1.326
+     - 1.240
+     - 0.199
+   * - func
+     - ff
+     - ``cfg_clk``
+     - 480
+     - 0.810
+     - 0.963
+     - 0.936
+     - 0.153
+   * - func
+     - ff
+     - ``led_clk``
+     - 45
+     - 0.854
+     - 0.894
+     - 0.872
+     - 0.040
+   * - shift
+     - ss
+     - ``pix_clk``
+     - 4261
+     - 3.023
+     - 3.407
+     - 3.241
+     - 0.385
+   * - shift
+     - ss
+     - ``cfg_clk``
+     - 480
+     - 3.050
+     - 3.410
+     - 3.277
+     - 0.359
+   * - shift
+     - ss
+     - ``led_clk``
+     - 45
+     - 2.862
+     - 2.952
+     - 2.903
+     - 0.090
+   * - shift
+     - tt
+     - ``pix_clk``
+     - 4261
+     - 1.706
+     - 1.974
+     - 1.853
+     - 0.269
+   * - shift
+     - tt
+     - ``cfg_clk``
+     - 480
+     - 1.698
+     - 1.919
+     - 1.868
+     - 0.221
+   * - shift
      - tt
      - ``led_clk``
      - 45
      - 1.650
-     - 1.693
-     - 1.678
-     - 0.042
-   * - func
+     - 1.710
+     - 1.677
+     - 0.060
+   * - shift
      - ff
      - ``pix_clk``
      - 4261
-     - 1.090
-     - 1.240
-     - 1.178
-     - 0.150
-   * - func
-     - ff
-     - ``cfg_clk``
-     - 480
-     - 0.863
-     - 0.946
-     - 0.900
-     - 0.083
-   * - func
-     - ff
-     - ``led_clk``
-     - 45
-     - 1.124
-     - 1.154
      - 1.144
-     - 0.030
-   * - shift
-     - ss
-     - ``pix_clk``
-     - 4261
-     - 3.143
-     - 3.492
-     - 3.345
-     - 0.349
-   * - shift
-     - ss
-     - ``cfg_clk``
-     - 480
-     - 3.080
-     - 3.319
-     - 3.178
-     - 0.240
-   * - shift
-     - ss
-     - ``led_clk``
-     - 45
-     - 3.075
-     - 3.140
-     - 3.112
-     - 0.065
-   * - shift
-     - tt
-     - ``pix_clk``
-     - 4261
-     - 1.767
-     - 1.977
-     - 1.889
-     - 0.210
-   * - shift
-     - tt
-     - ``cfg_clk``
-     - 480
-     - 1.750
-     - 1.893
-     - 1.807
-     - 0.143
-   * - shift
-     - tt
-     - ``led_clk``
-     - 45
-     - 1.747
-     - 1.789
-     - 1.774
-     - 0.042
-   * - shift
-     - ff
-     - ``pix_clk``
-     - 4261
-     - 1.183
-     - 1.333
-     - 1.271
-     - 0.150
+     - 1.343
+     - 1.256
+     - 0.199
    * - shift
      - ff
      - ``cfg_clk``
      - 480
-     - 1.188
-     - 1.271
-     - 1.225
-     - 0.083
+     - 1.117
+     - 1.270
+     - 1.243
+     - 0.153
    * - shift
      - ff
      - ``led_clk``
      - 45
-     - 1.184
-     - 1.213
-     - 1.204
-     - 0.030
+     - 1.113
+     - 1.153
+     - 1.131
+     - 0.040
 
-In shift the three trees' means lie 0.232 ns apart at ss, 0.114 ns apart at tt, 0.067 ns apart at ff.
+In shift the three trees' means lie 0.374 ns apart at ss, 0.191 ns apart at tt, 0.125 ns apart at ff.
 
 .. end generated clocks
+
+Clock gates
+~~~~~~~~~~~
+
+Eighteen clock gates (sky130_fd_sc_hd__sdlclkp_4) stand in the trees. Two
+gate whole units of ``pix_clk``, as in release 1.1, and sixteen gate one SRAM
+port each, inside the SRAM wrappers. A port gate is open exactly in the cycles
+where its port is selected, and ``scan_en`` opens every gate in scan shift.
+Each enable comes from the domain of the clock that it gates. The table gives
+each gate's clock pin at ss in func on the sign-off's extraction and the slack
+of its enable against that pin at 90 MHz. A port gate drives one SRAM clock
+pin and replaces the stages below its tap, so the SRAM clock pins are included
+in the insertion delay and skew above.
+
+.. begin generated gates
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 10 10 10
+
+   * - Gate
+     - Clocks
+     - Enable
+     - Clock pin (ns)
+     - Enable setup slack (ns)
+     - Enable hold slack (ns)
+   * - ``u_coef_ram0.u_clock_gate0.u_gate``
+     - ``u_coef_ram0`` port 0
+     - the port's select (``en0``)
+     - 2.113
+     - 36.667
+     - 2.389
+   * - ``u_coef_ram0.u_clock_gate1.u_gate``
+     - ``u_coef_ram0`` port 1
+     - the port's select (``en1``)
+     - 2.871
+     - 8.144
+     - 1.561
+   * - ``u_coef_ram1.u_clock_gate0.u_gate``
+     - ``u_coef_ram1`` port 0
+     - the port's select (``en0``)
+     - 1.901
+     - 37.210
+     - 1.782
+   * - ``u_coef_ram1.u_clock_gate1.u_gate``
+     - ``u_coef_ram1`` port 1
+     - the port's select (``en1``)
+     - 2.864
+     - 7.337
+     - 2.246
+   * - ``u_coef_ram2.u_clock_gate0.u_gate``
+     - ``u_coef_ram2`` port 0
+     - the port's select (``en0``)
+     - 2.128
+     - 35.240
+     - 3.683
+   * - ``u_coef_ram2.u_clock_gate1.u_gate``
+     - ``u_coef_ram2`` port 1
+     - the port's select (``en1``)
+     - 2.758
+     - 7.048
+     - 2.498
+   * - ``u_curve_ram.u_clock_gate0.u_gate``
+     - ``u_curve_ram`` port 0
+     - the port's select (``en0``)
+     - 1.905
+     - 37.572
+     - 1.453
+   * - ``u_curve_ram.u_clock_gate1.u_gate``
+     - ``u_curve_ram`` port 1
+     - the port's select (``en1``)
+     - 2.722
+     - 8.228
+     - 1.602
+   * - ``u_engine_clock_gate.u_gate``
+     - light-spread engine
+     - ``row_start``, ``row_busy`` or the pixel reset
+     - 0.957
+     - 4.759
+     - 3.186
+   * - ``u_grid_ram.u_clock_gate0.u_gate``
+     - ``u_grid_ram`` port 0
+     - the port's select (``en0``)
+     - 2.733
+     - 8.640
+     - 1.222
+   * - ``u_grid_ram.u_clock_gate1.u_gate``
+     - ``u_grid_ram`` port 1
+     - the port's select (``en1``)
+     - 2.687
+     - 8.812
+     - 1.272
+   * - ``u_level_clock_gate.u_gate``
+     - level unit
+     - ``level_start``, ``level_busy`` or the pixel reset
+     - 1.675
+     - 4.961
+     - 2.819
+   * - ``u_level_ram0.u_clock_gate0.u_gate``
+     - ``u_level_ram0`` port 0
+     - the port's select (``en0``)
+     - 2.824
+     - 5.893
+     - 2.279
+   * - ``u_level_ram0.u_clock_gate1.u_gate``
+     - ``u_level_ram0`` port 1
+     - the port's select (``en1``)
+     - 2.869
+     - 7.161
+     - 1.414
+   * - ``u_level_ram1.u_clock_gate0.u_gate``
+     - ``u_level_ram1`` port 0
+     - the port's select (``en0``)
+     - 2.889
+     - 6.139
+     - 1.743
+   * - ``u_level_ram1.u_clock_gate1.u_gate``
+     - ``u_level_ram1`` port 1
+     - the port's select (``en1``)
+     - 2.861
+     - 6.176
+     - 2.067
+   * - ``u_stats_ram.u_clock_gate0.u_gate``
+     - ``u_stats_ram`` port 0
+     - the port's select (``en0``)
+     - 2.605
+     - 3.781
+     - 2.908
+   * - ``u_stats_ram.u_clock_gate1.u_gate``
+     - ``u_stats_ram`` port 1
+     - the port's select (``en1``)
+     - 2.785
+     - 5.869
+     - 1.640
+
+.. end generated gates
 
 The port budgets are set against the mean clock arrival of the tree that times
 them, so the chip must balance the clock of every register that talks to a
@@ -770,33 +907,33 @@ south edge, where the scan pins are.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 592
-     - 0
+     - 600
+     - 2
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 600
+     - 594
      - 2
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 596
-     - 2
+     - 592
+     - 0
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 592
-     - 2
+     - 593
+     - 0
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 597
-     - 4
+     - 595
+     - 2
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 593
-     - 0
+     - 597
+     - 4
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -805,7 +942,7 @@ south edge, where the scan pins are.
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 593
+     - 592
      - 2
 
 .. end generated scan
@@ -836,89 +973,89 @@ the negative endpoint slacks.
    * - 75 MHz
      - func
      - ss_100C_1v60
-     - +2.419
+     - +2.645
      - 0.000
-     - +0.407
+     - +0.486
      - 0.000
    * - 75 MHz
      - func
      - tt_025C_1v80
-     - +4.804
+     - +4.821
      - 0.000
-     - +0.200
+     - +0.236
      - 0.000
    * - 75 MHz
      - func
      - ff_n40C_1v95
-     - +5.172
+     - +5.224
      - 0.000
-     - +0.117
+     - +0.130
      - 0.000
    * - 75 MHz
      - shift
      - ss_100C_1v60
-     - +10.560
+     - +8.325
      - 0.000
-     - +0.559
+     - +0.555
      - 0.000
    * - 75 MHz
      - shift
      - tt_025C_1v80
-     - +16.731
+     - +15.494
      - 0.000
-     - +0.257
+     - +0.219
      - 0.000
    * - 75 MHz
      - shift
      - ff_n40C_1v95
-     - +18.021
+     - +17.841
      - 0.000
-     - +0.133
+     - +0.114
      - 0.000
    * - 90 MHz
      - func
      - ss_100C_1v60
-     - +0.197
+     - +0.423
      - 0.000
-     - +0.407
+     - +0.486
      - 0.000
    * - 90 MHz
      - func
      - tt_025C_1v80
-     - +2.832
+     - +3.172
      - 0.000
-     - +0.200
+     - +0.236
      - 0.000
    * - 90 MHz
      - func
      - ff_n40C_1v95
-     - +3.741
+     - +3.878
      - 0.000
-     - +0.117
+     - +0.130
      - 0.000
    * - 90 MHz
      - shift
      - ss_100C_1v60
-     - +10.560
+     - +8.325
      - 0.000
-     - +0.559
+     - +0.555
      - 0.000
    * - 90 MHz
      - shift
      - tt_025C_1v80
-     - +16.731
+     - +15.494
      - 0.000
-     - +0.257
+     - +0.219
      - 0.000
    * - 90 MHz
      - shift
      - ff_n40C_1v95
-     - +18.021
+     - +17.841
      - 0.000
-     - +0.133
+     - +0.114
      - 0.000
 
-Hold repair left 724 delay cells of 3261 um2, 0.91% of the standard-cell area.
+Hold repair left 526 delay cells of 2741 um2, 0.77% of the standard-cell area.
 
 .. end generated timing
 
@@ -1035,6 +1172,15 @@ requirements count for the IR drop is added on top of it by the sign-off, and
 is part of the total. The IR drop is static, with ideal supplies at the feed
 points given under Supply.
 
+Each SRAM port is clocked only in the cycles where it is selected (see Clock
+gates), and the tables give this release beside release 1.1, which clocked
+every port on every edge. The macros' typical view charges a deselected edge
+like an access, so the saving on the SRAMs is what that view gives. A real
+macro spends less on a deselected edge than on an access, and its saving would
+be smaller. The second table gives the ports' internal power by the view, by
+group of gates, with the share of cycles in which the busiest port of the
+group is selected.
+
 .. begin generated power
 
 .. list-table::
@@ -1042,28 +1188,101 @@ points given under Supply.
 
    * - Part (mW)
      - 75 MHz
+     - 75 MHz, release 1.1
      - 90 MHz
+     - 90 MHz, release 1.1
    * - Total, tt, workload test
+     - 60.8
      - 85.2
+     - 66.2
      - 94.9
+   * - Counted for IR drop, 4 mW for each SRAM
+     - 32.0
+     - 32.0
+     - 32.0
+     - 32.0
+   * - The block's own power (total less the 32.0 mW)
+     - 28.8
+     - 53.2
+     - 34.2
+     - 62.9
    * - SRAM macros, Liberty power on the workload
+     - 3.4
      - 26.9
+     - 4.0
      - 31.8
-   * - SRAM macros, 4 mW each counted for IR drop
-     - 32.0
-     - 32.0
    * - Sequential cells
      - 12.1
+     - 12.1
+     - 14.4
      - 14.4
    * - Clock network
+     - 8.7
      - 9.5
+     - 10.3
      - 11.2
    * - Combinational cells
      - 4.6
+     - 4.6
+     - 5.5
      - 5.6
    * - of which leakage
      - 0.1
      - 0.1
+     - 0.1
+     - 0.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate group (mW)
+     - Most selected port (%)
+     - 75 MHz
+     - 75 MHz, release 1.1
+     - 90 MHz
+     - 90 MHz, release 1.1
+   * - Coefficient reads
+     - 35.55
+     - 2.21
+     - 6.21
+     - 2.65
+     - 7.46
+   * - Level banks
+     - 13.24
+     - 0.54
+     - 8.29
+     - 0.65
+     - 9.94
+   * - Statistics
+     - 3.57
+     - 0.15
+     - 4.14
+     - 0.18
+     - 4.97
+   * - Grid
+     - 12.51
+     - 0.29
+     - 4.14
+     - 0.34
+     - 4.97
+   * - Curve read
+     - 1.26
+     - 0.02
+     - 1.44
+     - 0.02
+     - 1.73
+   * - Table writes
+     - 0.05
+     - 0.00
+     - 2.55
+     - 0.00
+     - 2.55
+   * - Gate cells
+     - 
+     - 0.04
+     - 0.00
+     - 0.04
+     - 0.00
 
 .. list-table::
    :header-rows: 1
@@ -1072,29 +1291,29 @@ points given under Supply.
      - 75 MHz
      - 90 MHz
    * - ``u_coef_ram0``
-     - 2.79
-     - 3.20
+     - 0.76
+     - 0.91
    * - ``u_coef_ram1``
-     - 2.79
-     - 3.21
+     - 0.77
+     - 0.92
    * - ``u_coef_ram2``
-     - 2.79
-     - 3.20
+     - 0.76
+     - 0.91
    * - ``u_curve_ram``
-     - 1.93
-     - 2.22
+     - 0.03
+     - 0.03
    * - ``u_grid_ram``
-     - 4.16
-     - 4.99
+     - 0.31
+     - 0.36
    * - ``u_level_ram0``
-     - 4.16
-     - 4.99
+     - 0.29
+     - 0.35
    * - ``u_level_ram1``
-     - 4.16
-     - 4.99
+     - 0.29
+     - 0.34
    * - ``u_stats_ram``
-     - 4.16
-     - 4.99
+     - 0.17
+     - 0.19
 
 .. list-table::
    :header-rows: 1
@@ -1107,27 +1326,27 @@ points given under Supply.
      - Where (um)
    * - 75 MHz
      - VDD
-     - 0.236
-     - 4.25
+     - 0.141
+     - 2.54
      - 3
-     - ``u_level_ram1.u_sram`` (1089.97, 1345.03)
+     - ``u_coef_ram1.u_sram`` (1089.97, 820.63)
    * - 75 MHz
      - VSS
-     - 0.162
-     - 2.92
+     - 0.095
+     - 1.71
      - 3
-     - ``u_grid_ram.u_sram`` (1813.09, 296.23)
+     - ``u_coef_ram2.u_sram`` (1813.09, 820.63)
    * - 90 MHz
      - VDD
-     - 0.260
-     - 4.68
+     - 0.145
+     - 2.62
      - 3
-     - ``u_level_ram1.u_sram`` (1089.97, 1345.03)
+     - ``u_coef_ram1.u_sram`` (1089.97, 820.63)
    * - 90 MHz
      - VSS
-     - 0.179
-     - 3.22
+     - 0.098
+     - 1.76
      - 3
-     - ``u_grid_ram.u_sram`` (1813.09, 296.23)
+     - ``u_coef_ram2.u_sram`` (1813.09, 820.63)
 
 .. end generated power

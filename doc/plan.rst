@@ -462,7 +462,8 @@ In the functional mode ``func``, ``scan_mode`` and ``scan_en`` are 0. In the
 shift mode ``shift`` both are 1. A clock mux at the root of each functional
 tree then selects ``scan_clk``, every reset is held inactive, every clock gate
 is open and every SRAM chip select is inactive. The level unit and the
-light-spread engine run on gated copies of ``pix_clk``.
+light-spread engine run on gated copies of ``pix_clk``, and every SRAM port on
+a gated copy of its clock (section "Power recovery").
 
 The insertion delay of a tree is the arrival of its latest sink (register,
 latch and SRAM clock pins) from the clock port at ss, with the sign-off's
@@ -1092,8 +1093,9 @@ Gate enables
 
 Each enable is timed against its gate's own clock pin, which for a port gate
 arrives about the stages below its tap earlier than the registers that launch
-the enable. The enable of a port gate is formed at the macro from the select
-logic that also drives the chip select. The unit gates of the level unit and
+the enable. The enable of a port gate is the port's select, the net that also
+drives the chip select logic of the same macro, and the gate stands at that
+macro. The unit gates of the level unit and
 the engine take the pixel reset into their enables. In release 1.1 the engine
 gate's enable hung on the reset's buffer tree, 22 buffers and inverters
 strung along 6 ns of its net by the repairs, and set the 90 MHz grade's worst

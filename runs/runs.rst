@@ -208,3 +208,21 @@ this file give the cause and fix of each.
      - 0
      - 348,873
      - ``18_release_1_1``
+   * - SRAM port gates, trial (9d93eec, fc6c851): both grades routed and signed off
+     - GDS, whole sign-off of both grades: all passed but record; insertion margin 41 and 9 ps
+     - +2.613 (75 MHz), +0.391 (90 MHz)
+     - 0
+     - +0.093
+     - 0 edges short
+     - 0
+     - 342,918
+     - ``19_power_trial``
+   * - SRAM port gates, closure (7914f8f)
+     - GDS, whole sign-off of both grades with ``--record``: SIGNOFF PASS
+     - +2.645 (75 MHz), +0.428 (90 MHz)
+     - 0
+     - +0.114
+     - 0 edges short
+     - 0
+     - 
+     - ``20_power_closure``

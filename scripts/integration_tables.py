@@ -178,6 +178,29 @@ def clock_table(final):
     return text
 
 
+UNIT_GATES = {"u_level_clock_gate": ("level unit", "``level_start``, ``level_busy`` or the pixel reset"),
+              "u_engine_clock_gate": ("light-spread engine", "``row_start``, ``row_busy`` or the pixel reset")}
+
+
+def gate_table(final):
+    text = (final / "clocks_func_ss.log").read_text()
+    rows = []
+    for match in re.finditer(r"^\s+gate (\S+)\s+clock pin ([\d.]+) ns\s+enable setup slack (-?[\d.]+) ns\s+"
+                             r"hold slack (-?[\d.]+) ns", text, re.M):
+        name, arrival, setup, hold = match.groups()
+        port = re.match(r"(u_\w+_ram\d?)\.u_clock_gate(\d)\.u_gate$", name)
+        if port:
+            gated = f"``{port.group(1)}`` port {port.group(2)}"
+            enable = f"the port's select (``en{port.group(2)}``)"
+        else:
+            gated, enable = UNIT_GATES[name.split(".")[0]]
+        rows.append([f"``{name}``", gated, enable, arrival, setup, hold])
+    if len(rows) != 18:
+        raise SystemExit(f"integration_tables: {len(rows)} clock gates in {final}/clocks_func_ss.log, not 18")
+    return table(["Gate", "Clocks", "Enable", "Clock pin (ns)", "Enable setup slack (ns)", "Enable hold slack (ns)"],
+                 rows, [30, 18, 22, 10, 10, 10])
+
+
 def scan_table(final):
     text = (final / "check_scan.log").read_text()
     if "scan check: all passed" not in text:
@@ -278,22 +301,90 @@ def sram_power(folder):
     return powers
 
 
+# release 1.1 (run 18_release_1_1, commit ec8e020), the figures that this release is held against
+RELEASE_1_1 = {
+    "75 MHz": {"power_mw": 85.154, "liberty": 26.948, "counted": 32.0, "sequential_power_mw": 12.116,
+               "clock_power_mw": 9.458, "combinational_power_mw": 4.632, "leakage_power_mw": 0.134,
+               "groups": {"Coefficient reads": 6.213, "Level banks": 8.285, "Statistics": 4.142, "Grid": 4.142,
+                          "Curve read": 1.438, "Table writes": 2.551, "Gate cells": 0.0}},
+    "90 MHz": {"power_mw": 94.948, "liberty": 31.799, "counted": 32.0, "sequential_power_mw": 14.416,
+               "clock_power_mw": 11.182, "combinational_power_mw": 5.551, "leakage_power_mw": 0.134,
+               "groups": {"Coefficient reads": 7.456, "Level banks": 9.941, "Statistics": 4.971, "Grid": 4.971,
+                          "Curve read": 1.726, "Table writes": 2.551, "Gate cells": 0.0}},
+}
+
+
+def gate_group(wrapper, port):
+    if wrapper == "u_stats_ram":
+        return "Statistics"
+    if wrapper == "u_grid_ram":
+        return "Grid"
+    if wrapper.startswith("u_level_ram"):
+        return "Level banks"
+    if port == 0:
+        return "Table writes"
+    return "Coefficient reads" if wrapper.startswith("u_coef_ram") else "Curve read"
+
+
+def gate_groups(folder):
+    """Internal power of the SRAM ports by gate group, and that of the port gates, in mW."""
+    import power_table
+    instances = power_table.read_instances(folder)
+    activity = power_table.read_activity(folder)
+    groups = dict.fromkeys(RELEASE_1_1["75 MHz"]["groups"], 0.0)
+    selected = {}
+    for wrapper, port, share, power, _ in power_table.sram_ports(instances, activity):
+        group = gate_group(wrapper, port)
+        groups[group] += power
+        selected.setdefault(group, []).append(share)
+    groups["Gate cells"] = sum(total for name, (cell, _, total) in instances.items()
+                               if "sdlclkp" in cell and ".u_clock_gate" in name)
+    return groups, selected
+
+
 def power_table(build, reports):
     columns = []
     for grade, folder, _ in GRADES:
         figures = reports[grade]["figures"]
         srams = sram_power(build / folder)
         liberty = sum(srams.values())
-        columns.append((figures, srams, liberty, figures["macro_power_mw"] - liberty))
-    rows = [["Total, tt, workload test"] + [f"{figures['power_mw']:.1f}" for figures, _, _, _ in columns],
-            ["SRAM macros, Liberty power on the workload"] + [f"{liberty:.1f}" for _, _, liberty, _ in columns],
-            ["SRAM macros, 4 mW each counted for IR drop"] + [f"{counted:.1f}" for _, _, _, counted in columns]]
-    for key, label in (("sequential_power_mw", "Sequential cells"), ("clock_power_mw", "Clock network"),
-                       ("combinational_power_mw", "Combinational cells"), ("leakage_power_mw", "of which leakage")):
-        rows.append([label] + [f"{figures[key]:.1f}" for figures, _, _, _ in columns])
-    text = table(["Part (mW)"] + [grade for grade, _, _ in GRADES], rows)
+        columns.append((grade, figures, srams, liberty, figures["macro_power_mw"] - liberty))
+    header = ["Part (mW)"]
+    for grade, _, _ in GRADES:
+        header += [grade, f"{grade}, release 1.1"]
+    parts = [("Total, tt, workload test", lambda f, liberty, counted: f["power_mw"], "power_mw"),
+             ("Counted for IR drop, 4 mW for each SRAM", lambda f, liberty, counted: counted, "counted"),
+             ("The block's own power (total less the 32.0 mW)", lambda f, liberty, counted: f["power_mw"] - counted,
+              None),
+             ("SRAM macros, Liberty power on the workload", lambda f, liberty, counted: liberty, "liberty"),
+             ("Sequential cells", lambda f, liberty, counted: f["sequential_power_mw"], "sequential_power_mw"),
+             ("Clock network", lambda f, liberty, counted: f["clock_power_mw"], "clock_power_mw"),
+             ("Combinational cells", lambda f, liberty, counted: f["combinational_power_mw"], "combinational_power_mw"),
+             ("of which leakage", lambda f, liberty, counted: f["leakage_power_mw"], "leakage_power_mw")]
+    rows = []
+    for label, value, key in parts:
+        row = [label]
+        for grade, figures, _, liberty, counted in columns:
+            before = RELEASE_1_1[grade]
+            row.append(f"{value(figures, liberty, counted):.1f}")
+            row.append(f"{before[key] if key else before['power_mw'] - before['counted']:.1f}")
+        rows.append(row)
+    text = table(header, rows)
 
-    rows = [[f"``{name}``"] + [f"{srams[name]:.2f}" for _, srams, _, _ in columns] for name in sorted(columns[0][1])]
+    groups = {grade: gate_groups(build / folder) for grade, folder, _ in GRADES}
+    rows = []
+    for group in RELEASE_1_1["75 MHz"]["groups"]:
+        shares = groups["75 MHz"][1].get(group)
+        row = [group, f"{100.0 * max(shares):.2f}" if shares else ""]
+        for grade, _, _ in GRADES:
+            row += [f"{groups[grade][0][group]:.2f}", f"{RELEASE_1_1[grade]['groups'][group]:.2f}"]
+        rows.append(row)
+    header = ["Gate group (mW)", "Most selected port (%)"]
+    for grade, _, _ in GRADES:
+        header += [grade, f"{grade}, release 1.1"]
+    text += "\n\n" + table(header, rows)
+
+    rows = [[f"``{name}``"] + [f"{srams[name]:.2f}" for _, _, srams, _, _ in columns] for name in sorted(columns[0][2])]
     text += "\n\n" + table(["SRAM, Liberty power (mW)"] + [grade for grade, _, _ in GRADES], rows)
 
     drops = []
@@ -340,6 +431,7 @@ def main():
         "pins": pin_table(die, pins),
         "supply": supply(def_text, dbu),
         "clocks": clock_table(final),
+        "gates": gate_table(final),
         "scan": scan_table(final),
         "timing": timing_table(build, reports, hold_share(final)),
         "budgets": budget_table(Path(__file__).parent.parent / "constraints"),
