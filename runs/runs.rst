@@ -219,10 +219,19 @@ this file give the cause and fix of each.
      - ``19_power_trial``
    * - SRAM port gates, closure (7914f8f)
      - GDS, whole sign-off of both grades with ``--record``: SIGNOFF PASS
-     - +2.645 (75 MHz), +0.428 (90 MHz)
+     - +2.645 (75 MHz), +0.423 (90 MHz)
      - 0
      - +0.114
      - 0 edges short
      - 0
-     - 
+     - 344,513
      - ``20_power_closure``
+   * - release 1.2 (cf1d7c6), clean checkout, whole sign-off of both grades and release runs
+     - GDS, whole sign-off and ``--release`` of both grades: SIGNOFF PASS
+     - +2.645 (75 MHz), +0.423 (90 MHz)
+     - 0
+     - +0.114
+     - 0 edges short
+     - 0
+     - 344,513
+     - ``21_release_1_2``
