@@ -77,7 +77,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/floorplan.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $@
 
-PLACE_KEY := $(call content_key,flow/global_place.tcl flow/sram_capture.tcl flow/gate_enables.tcl flow/input_buffers.tcl flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
+PLACE_KEY := $(call content_key,flow/global_place.tcl flow/spare_cells.tcl flow/spare_rule.tcl flow/sram_capture.tcl flow/gate_enables.tcl flow/input_buffers.tcl flow/scan_stitch.tcl $(FLOORPLAN_STAMP))
 PLACE_STAMP = $(FLOW_DIR)/place.$(PLACE_KEY)
 
 .PHONY: place
@@ -177,9 +177,16 @@ check-floorplan: $(PLACE_STAMP)
 	for stage in floorplan placed; do \
 	    DEF=$(FLOW_DIR)/$$stage.def STAGE=$$stage MACRO_LEFS="$(MACRO_LEFS)" $(PNR_RUN) scripts/check_floorplan.tcl \
 	        > $(FLOW_DIR)/check_$$stage.log 2>&1; status=$$?; \
-	    grep -E "^(FAIL)|utilization|^outline|^floorplan check" $(FLOW_DIR)/check_$$stage.log; \
+	    grep -E "^(FAIL)|utilization|^fabric|^PASS  spare|^outline|^floorplan check" $(FLOW_DIR)/check_$$stage.log; \
 	    test $$status -eq 0 || exit $$status; \
 	done
+
+# the spare-cell fabric and the function's own cells on the final layout, against the placed layout
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FINISH_STAMP)
+	DEF=$(FINAL_DIR)/ldim.def STAGE=final PLACED_DEF=$(FLOW_DIR)/placed.def MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FINAL_DIR)/check_final.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)  (spare|function)|^(utilization|fabric)|^floorplan check" $(FINAL_DIR)/check_final.log; exit $$status
 
 # slow-corner timing of the placed design in each mode, for each grade in functional mode
 .PHONY: report-place
@@ -215,10 +222,12 @@ equiv: $(PLACE_STAMP)
 	ODB_FILE=$(RESULTS)/3_place.odb VERILOG_FILE=$(FLOW_DIR)/placed.v $(PNR_RUN) $(FLOW_HOME)/scripts/write_verilog.tcl > /dev/null
 	$(EQUIV_SCRIPT) $(FLOW_DIR)/equiv $(FLOW_DIR)/placed.v $(SYNTH_DIR)/stages $(RTL_FILES) $(RTL_EXTRA)
 
-# the floorplan check must fail on a copy of the placed design with one macro moved
+# the floorplan check must fail on a copy of the placed design with one macro moved, and on one with a
+# spare group taken out of a denser region
 .PHONY: check-floorplan-case
 check-floorplan-case: $(PLACE_STAMP)
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/floorplan_macro_moved.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases
+	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/floorplan_spare_missing.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases
 
 # the layout's own checks on the final DEF, timed with the final extraction
 LAYOUT_ENV = DEF=$(FINAL_DIR)/ldim.def SPEF=$(RESULTS)/6_final.spef MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
@@ -276,6 +285,11 @@ check-layout-cases: $(FINISH_STAMP)
 image: $(FINISH_STAMP)
 	DEF=$(FINAL_DIR)/ldim.def MACRO_LEFS="$(MACRO_LEFS)" IMAGE=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
+
+# picture of the spare-cell fabric in the final layout
+.PHONY: image-spares
+image-spares: $(FINISH_STAMP)
+	$(PYTHON_EXE) scripts/spare_image.py $(FINAL_DIR)/ldim.def runs/spares.png $(CELL_LEF) $(MACRO_LEFS)
 
 # views for chip integration: GDS, abstract, netlist, parasitics, constraints and a timing model a corner
 HANDOFF_DIR ?= $(BUILD)/handoff

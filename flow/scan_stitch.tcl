@@ -32,9 +32,11 @@ foreach {tree root} {pix u_pix_clock_mux.u_mux cfg u_cfg_clock_mux.u_mux led u_l
     }
 }
 set total [llength $flops]
+# the spare flip-flops of the fabric (flow/spare_cells.tcl) stay off the chains: their clock pins are tied
+# low until a metal-only change uses one, so no chain could shift through them
 set scan_flops 0
 foreach inst [$::scan_block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_g* [$inst getName]]} {
         incr scan_flops
     }
 }
