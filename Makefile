@@ -140,6 +140,7 @@ signoff:
 	$(MAKE) --no-print-directory reset-sim-netlist || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run signoff/ldim.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 & released=$$!; \
@@ -159,6 +160,11 @@ signoff:
 power-sources: $(FINISH_STAMP)
 	python3 scripts/power_sources.py $(FINAL_DIR)/ldim.def signoff/ldim.power.toml
 	git diff --exit-code --stat signoff/ldim.power.toml || (echo "signoff/ldim.power.toml changed with the layout: commit it"; false)
+
+# the scan check must fail on a copy of the placed design with a spare flip-flop on a chain
+.PHONY: check-scan-case
+check-scan-case: $(PLACE_STAMP)
+	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/scan_spare_on_chain.sh $(abspath $(FLOW_DIR))/placed.def $(FLOW_DIR)/cases
 
 # the chains of the placed design, as CI sees them
 .PHONY: check-scan-placed

@@ -108,12 +108,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the spare flip-flops of the fabric are counted apart: their clock pins are tied low until a metal-only
+# change uses one, so they stay off the chains, and the stitcher leaves them out by name
+proc spare {inst} {
+    string match spare_g* [$inst getName]
+}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[scan_flop $inst]} {
-        incr scan_flops
+        if {[spare $inst]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
+set spares_on_chains {}
 
 set lengths {}
 set stitched 0
@@ -149,10 +160,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set pending $inst
             continue
         }
+        if {[spare $inst]} {
+            lappend spares_on_chains [$inst getName]
+            lappend misses "spare flop [$inst getName] on the chain"
+        }
         lappend flops $inst
         set tree [expr {[info exists clock_tree($inst)] ? $clock_tree($inst) : "none"}]
         if {$previous ne ""} {
-            set launch $clock_tree($previous)
+            set launch [expr {[info exists clock_tree($previous)] ? $clock_tree($previous) : "none"}]
             if {$launch ne $tree} {
                 incr crossings
                 if {$pending eq "" || ![info exists clock_tree($pending)] || $clock_tree($pending) ne $launch} {
@@ -172,8 +187,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             continue
         }
         set y [expr {[[$inst getBBox] yMin] / $dbu}]
-        if {$clock_tree($inst) ne "pix" || $y >= $south_channel} {
-            lappend misses [format "%s flop %s on %s at y %.1f um" $side [$inst getName] $clock_tree($inst) $y]
+        set tree [expr {[info exists clock_tree($inst)] ? $clock_tree($inst) : "none"}]
+        if {$tree ne "pix" || $y >= $south_channel} {
+            lappend misses [format "%s flop %s on %s at y %.1f um" $side [$inst getName] $tree $y]
         }
     }
     set last [lindex $flops end]
@@ -189,6 +205,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {$stitched == $scan_flops}] coverage "$stitched of $scan_flops scan flops on the chains"
+verdict [expr {[llength $spares_on_chains] == 0}] spares [format \
+    "%d spare flip-flops of the fabric counted apart, %d on a chain (clock pins tied low, left out by name)%s" \
+    $spare_flops [llength $spares_on_chains] [expr {[llength $spares_on_chains] ? ": [join $spares_on_chains {, }]" : ""}]]
 verdict [expr {100.0 * ($longest - $shortest) / $longest <= $length_spread}] balance \
     "lengths $shortest to $longest (within $length_spread%)"
 

@@ -22,7 +22,7 @@ step() {
 step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mutants --out build/signoff-function &
 (
     step flow env THREADS=4 scripts/ci_flow.sh
-    step scan-check make --no-print-directory check-scan-placed
+    step scan-check sh -c "make --no-print-directory check-scan-placed && make --no-print-directory check-scan-case"
     step scan-sim make --no-print-directory scan-sim SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
     step scan-sim-case make --no-print-directory scan-sim-case SCAN_NETLIST=build/flow/placed.v SCAN_DEF=build/flow/placed.def
 ) &
