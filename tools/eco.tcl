@@ -16,9 +16,14 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 }
 set max_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
+remove_fillers
+
+# the cfg_clk tree's scan branch leaves the port through an inverter pair (flow/scan_entry.tcl)
+source $::env(LDIM_ROOT)/flow/scan_entry.tcl
+scan_entry_split
+
 # slew, capacitance, setup and hold on extracted wires, both modes at both corners
 # Setup aims 0.25 ns past zero, and slew and capacitance keep a third in hand.
-remove_fillers
 repair_routed_timing -setup_margin 0.25 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -extract_args "-ext_model_file $max_rules" -design_args "-slew_margin 35 -cap_margin 35"
 

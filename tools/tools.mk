@@ -27,7 +27,7 @@ SCAN_SIM_RUN = $(SIM_EXE) sim --threads 4 -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospeci
 # layout: the tree builder's skew bound, and the repair of the routed design
 export CTS_SKEW_ARGS = -max_skew 0.25
 ECO_SCRIPT = tools/eco.tcl
-ECO_INPUTS = $(ECO_SCRIPT) tools/eco_slew.tcl
+ECO_INPUTS = $(ECO_SCRIPT) tools/eco_slew.tcl flow/scan_entry.tcl
 
 # the project's SRAM models beside the kit's own, which set no time unit
 SRAM_SIM_RUN = $(SIM_EXE) sim --threads 2 --timescale 1ns/1ps --top sram_compare_tb
