@@ -4,8 +4,8 @@
 # such nets alone. Slew is read at the far end of the net as well as at the driver: on an 800 um net
 # a buf_2 gave 0.438 ns at its output and 0.698 ns at its load, which the sign-off read at 0.776 ns.
 # Every driver read over a sixth below the limit takes the smallest cell of its kind with at least
-# twice its drive, or where the wire to its one load takes the edge over, a repeater halfway along
-# its route. An SRAM output whose net this extraction reads over 85% of the view's load limit
+# twice its drive, or where the wire to its one load takes the edge over or no larger cell is left, a
+# repeater halfway along its route. An SRAM output whose net this extraction reads over 85% of the view's load limit
 # gets a buffer at the pin (24.1 fF here was 28.0 fF at sign-off, against 27.6 fF). Cells that this
 # moves or adds are legalized and their nets routed again. A larger cell loads its own driver more,
 # which pushed four more pins over the limit once, so the caller repeats the round until it finds
@@ -75,7 +75,14 @@ proc eco_slew {max_rules limit} {
                 lappend repeats $iterm [lindex $loads 0]
                 break
             }
+            # a driver with no larger cell of its kind, on a net to one load, gets a repeater halfway too:
+            # with the fabric a buf_12 drove 1.9 mm round a congested gap, 0.766 ns at sign-off
             set larger [eco_slew_larger $master]
+            if {$larger eq "" && [llength $loads] == 1} {
+                puts [format "eco slew: %s (%s) %.3f ns, no larger cell, a repeater" [$inst getName] [$master getName] $slew]
+                lappend repeats $iterm [lindex $loads 0]
+                break
+            }
             puts [format "eco slew: %s (%s) %.3f ns%s" [$inst getName] [$master getName] \
                 $slew [expr {$larger eq "" ? ", no larger cell" : " to $larger"}]]
             if {$larger ne ""} {
