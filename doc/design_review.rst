@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second reading of the
-plan against the requirements added cases S1 to S3, and the plan of the 90 MHz
-speed grade was read the same way before its trial (G1 to G3), as was the plan
-of the power recovery (P1 to P3). Each accepted finding
+plan against the requirements added cases A1 to A3, and the plan of the 90 MHz
+speed grade was read the same way before its trial (G1 to G3), as were the plan
+of the power recovery (P1 to P3) and that of the spare-cell fabric and later
+metal-only changes (S1 to S7). Findings S1 to S3 and S7 bear on a metal-only
+change, which this release does not make: they stay open until such a change
+is made and signed off. Each accepted finding
 changed the specification, and each is covered by a bench run, an assertion, a
 script or a sign-off check, named in the last column. The run names are those
 of ``design.json`` and ``doc/verification.rst``.
@@ -117,7 +120,7 @@ of ``design.json`` and ``doc/verification.rst``.
      - Every chain starts and ends on ``pix_clk`` flip-flops near the south
        edge, with lockup latches at each tree crossing.
      - Scan check script and ``signoff`` clocks in shift.
-   * - S1
+   * - A1
      - Compensation starts before the tables are loaded. With video running
        while the MCU boots, the first error-free frame is measured and
        compensated with random coefficients and a random curve.
@@ -126,7 +129,7 @@ of ``design.json`` and ``doc/verification.rst``.
        unity gain and no levels sent. Software sets it after loading the
        tables.
      - Bench workload run (unity frames before ``enable``), ``cfg_rst_n`` run.
-   * - S2
+   * - A2
      - Toggle crossings lose settings or create false errors when one domain
        is reset alone. After an even number of updates a pixel reset leaves
        the toggle at its reset value, so the new settings are never taken, and
@@ -136,7 +139,7 @@ of ``design.json`` and ``doc/verification.rst``.
        repeats whether or not it changed.
      - Bench runs of ``pix_rst_n`` alone and ``cfg_rst_n`` alone (no false
        STATUS bit, configuration in force after the reset).
-   * - S3
+   * - A3
      - Late and missing vertical syncs are found only after the level unit has
        overwritten levels, so an in-place update mixes two frames.
      - serious
@@ -229,3 +232,94 @@ of ``design.json`` and ``doc/verification.rst``.
        The die stays frozen.
      - The sign-off's ``cell_area_um2`` goal and ``die_area_um2``, the
        floorplan check's utilization.
+   * - S1
+     - A ``[frozen]`` table that holds the metal and via layers fails every
+       metal-only change: the change must add the spare's input and output
+       wires and take off its tie stubs on those layers, and the router also
+       moves neighbouring wires and clock trunks.
+     - serious
+     - The change's ``[frozen]`` keeps ``base_layers``, ``pins`` and
+       ``outline`` and holds no metal layer, because a metal-only change may
+       rewire any of met1 to met4 (specification, "Spare cells", "Ready for a
+       metal-only change").
+     - Open until a metal-only change is made and signed off: that change's
+       ``frozen`` check with ``cells_moved`` 0 and ``cells_removed`` 0. This
+       release makes no such change.
+   * - S2
+     - A start named as the base's routed database cannot be read by the
+       sign-off, which cannot read the layout tool's database, and the
+       database before the routed repair differs from the base by its repair
+       cells.
+     - serious
+     - The start is the base's final DEF, the one its own sign-off judged,
+       after the routed repair and fill, kept apart from the change's output.
+       The integration notes and ``tools/README.rst`` name it.
+     - Open until a metal-only change is made and signed off: that change's
+       ``frozen`` check. This release builds the DEF and rebuilds it byte for
+       byte from a clean checkout (``make signoff``, run
+       ``24_release_1_3``).
+   * - S3
+     - A spare buffer driving a side-face SRAM address pin in a 40 um gap needs
+       161 to 205 um of wire up the gap; on met4 that is a gate-area ratio of
+       4,290 to 5,470 against about 2,956 for the pin's 0.06 um2, so
+       ``antenna`` fails, and the flow's diode repair adds cells that break
+       ``base_layers``.
+     - serious
+     - Each group holds a ``diode_2``. The metal-only stage checks antennas
+       before it writes and mends a miss in metal (a spare diode, or another
+       layer). The trial on the SRAM address pins is dropped, since a spare
+       far from the pin cannot improve its slew.
+     - The base's ``placement`` and the floorplan check's ``spare_groups``
+       (every group holds its diode). Open until a metal-only change is made
+       and signed off: that change's ``antenna`` and ``frozen`` checks.
+   * - S4
+     - Marking every spare dont_touch stops the tree builder at the spare
+       flip-flops (ODB-0370).
+     - serious
+     - Spare gates, diodes, tie cells and tie nets are dont_touch; the spare
+       flip-flops are not, and the scan stitcher and the scan check leave
+       them out by name with that reason. They are fixed, with their clock
+       pins tied low.
+     - The base's tree stage (run ``22_spare_trial``) and its whole sign-off
+       at both grades (run ``23_spare_closure``); the scan check's
+       ``spares`` line, which counts the 78 spare flip-flops apart and fails
+       on one put on a chain (``tests/cases/scan_spare_on_chain.sh``); the
+       floorplan check's ``spare_unchanged``.
+   * - S5
+     - The fabric takes placed utilization to about 54.9% against the
+       floorplan check's bound of 55% (release 1.2: 53.9%), and the spacing
+       rule gives about 40 groups (about 6,500 um2, 1.9%), not 36. The
+       streamer was placed in the wrong channel.
+     - minor
+     - The group count follows from the rule. The floorplan check bounds the
+       function's cells and reports the fabric apart, with its reason, and
+       reports the longest route from a site to a group. The area cap is
+       release 1.2's plus 2.5% (at most 353,100 um2) with the function's own
+       cells within 0.5% of release 1.2's. The streamer and driver link are
+       in the channel above the level SRAMs. The rule gave 39 groups, 6,392
+       um2; placed utilization is 53.9% for the function and 54.9% with the
+       fabric.
+     - The floorplan check on the placed and final layouts, with a case that
+       takes a group out of a denser region
+       (``tests/cases/floorplan_spare_missing.sh``); the sign-off's
+       ``cell_area_um2`` against the goal.
+   * - S6
+     - A placed trial cannot judge the fabric with the sign-off's early run,
+       which reads only the constraints and taps, and ``--only`` timing on a
+       placed layout fails for reasons that have nothing to do with spares.
+     - minor
+     - The fabric is judged by the whole sign-off of the routed base at both
+       grades; a flag is answered by the entry that the sign-off documents
+       for it, with a reason.
+     - The base's whole sign-off at both grades (runs ``23_spare_closure``
+       and ``24_release_1_3``).
+   * - S7
+     - A change that edits ``rtl/`` makes make resynthesize the base, so the
+       base that is rebuilt is not the one whose masks were made.
+     - minor
+     - From release 1.3 on, ``rtl/``, the testbench and the base's layout
+       scripts stay as released; a later functional change is a patch in
+       ``eco/`` with its own sign-off configuration.
+     - Open until a metal-only change is made and signed off: its rebuild of
+       the base byte for byte from a clean checkout. Release 1.3's own
+       rebuild is in run ``24_release_1_3``.

@@ -133,7 +133,9 @@ from inverters, because at ss every buffer stage takes 0.4 to 0.5 ns, and carry
 a rule of double width and spacing on every level but the leaves. Each root mux
 and the first inverter after it are sized together by timing, and slow leaves
 are split in two by location. The scan clock reaches the ``pix_clk`` mux alone,
-and the other two muxes through a clkbuf_16 at the port. In shift mode the three trees behind the muxes are balanced
+the ``led_clk`` mux through a clkbuf_16 at the port, and, since release 1.3, the
+``cfg_clk`` mux 1.36 mm away through a clkinv_4 and a clkinv_16 at the port,
+which the routed repair puts in (``flow/scan_entry.tcl``). In shift mode the three trees behind the muxes are balanced
 to within 0.5 ns, because the scan flip-flops time the functional crossings
 between trees on ``scan_clk``.
 

@@ -1104,6 +1104,233 @@ path. After global placement, every gate's enable that takes a broadcast net
 its own copy of that cell, with an inverter where the buffers inverted, so
 that the enable has a net of its own.
 
+Spare cells
+-----------
+
+Release 1.2 has no spare cells, so a fault found once the base layers are made
+would cost a whole mask set. Release 1.3 lays a spare-cell fabric into the base
+layers with the function unchanged, so that a later change can be made in
+metal alone. Every port behaves the same cycle for cycle in both grades, the
+testbench is the released one, and the units, lanes, SRAMs and their port
+gates, outline, notch, macro places, pins, power grid and scan chains stay as
+released. Both grades are signed off on the one layout, and every requirement
+and release 1.2 result still holds. The fabric adds only leakage, since nothing
+in it toggles.
+
+Group
+~~~~~
+
+A group is a tie cell and 17 cells of the functions that the netlist uses
+most, each sized to drive a routed net across a channel. Its instances are
+named ``spare_gNN_<cell>`` and its tie nets ``spare_gNN_lo`` and
+``spare_gNN_hi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Instances
+     - Why
+   * - 4 ``inv_2``
+     - ``inv0`` to ``inv3``
+     - inversions, and buffering of a lengthened net
+   * - 2 ``nand2_2``, 2 ``nor2_2``, 1 ``and2_2``
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and0``
+     - gating terms and enables, the most used two-input functions
+   * - 1 ``mux2_2``
+     - ``mux0``
+     - a select or a hold term in front of a register
+   * - 1 ``xor2_2``
+     - ``xor0``
+     - a flipped bit or a compare
+   * - 1 ``a21oi_2``, 1 ``o21ai_2``
+     - ``aoi0``, ``oai0``
+     - compound terms, the netlist's most used three-input cells
+   * - 1 ``buf_4``
+     - ``buf0``
+     - a repeater on a long new net
+   * - 1 ``diode_2``
+     - ``diode0``
+     - a net that a metal-only change lengthens can break the antenna rule,
+       and a new diode would change the base layers
+   * - 1 ``sdfrtp_1``, 1 ``sdfxtp_1``
+     - ``dfr0``, ``dfx0``
+     - a register with asynchronous reset and one without, the kinds of the
+       design's registers; scan flip-flops, so that a later all-layer release
+       can stitch them
+   * - 1 ``conb_1``
+     - ``tie``
+     - the group's ties
+
+The group's cells come to 60.26 um of row, 163.9 um2, in two rows of about 31
+um. Every input is tied to the tie cell's low output, except the reset of
+``dfr0``, which must stay inactive and is tied high. No output is connected.
+The flip-flops' clock pins are tied low, so the fabric adds no clock load and
+no switching power, and no tree reaches them. A change that uses a spare
+flip-flop disconnects its clock pin from the tie net and connects it to the
+nearest leaf net of its domain's tree, and that change's own run checks skew
+and insertion delay. The tie cell stands with a free site on each side,
+because ``conb_1`` beside some cells breaks the n-well implant rule npc.2.
+
+The spare gates, the diode and the tie cell are dont_touch, and so are the tie
+nets, so that repair, resizing and buffer removal leave them alone and never
+buffer a tie net. The spare flip-flops are not, because a dont_touch flip-flop
+stops the tree builder (ODB-0370); nothing else touches them, since their
+output is open and their clock is a constant. The scan stitcher
+(``flow/scan_stitch.tcl``) and the project's scan check leave them out by
+name, because a chain cannot shift through a flip-flop whose clock is tied.
+Every spare is fixed, so no legalisation, repair or routed repair moves it; the
+floorplan check of the final layout compares each spare's master and place
+with the placed layout's.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+``flow/spare_cells.tcl`` runs after global placement and before legalisation,
+and finds the standard-cell area from the rows: rows of the same extent that
+follow each other form a stretch, a channel or an edge strip of the L. Along
+each stretch it lays a group about every 300 um, and every 150 um in the
+denser regions: the weighted length counts 1/300 per um, 1/150 in a denser
+region, the stretch takes that many groups (at least one), and each group
+covers an equal share of it. A stretch under 25 um across belongs to the
+channel beside it and takes no group of its own. The rule and the regions are
+in ``flow/spare_rule.tcl``, which the floorplan check reads too.
+
+A denser region is found by query, by the units that late changes most often
+touch: the middle half of the units' named cells, along the stretch that holds
+most of them. The regions of the base layout (run of the base in
+``runs/22_spare_trial.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Stretch
+     - Along the stretch (um)
+   * - Register file
+     - ``u_register_file``
+     - channel A, 117 of its 183 named cells (66 in channel B)
+     - 1,036 to 1,272
+   * - Level unit and MAC lanes
+     - ``u_level_unit``, ``u_spread_engine``
+     - channel B, under the level SRAMs, 641 of 1,396
+     - 590 to 1,445
+   * - Streamer and driver link
+     - ``u_level_streamer``, ``u_driver_link``
+     - channel N, above the level SRAMs, 98 of 98
+     - 410 to 575
+   * - Pixel path
+     - ``u_pixel_path``
+     - channel S, 912 of 1,417
+     - 493 to 1,690
+
+Two regions lie where the layout put their cells rather than where the first
+floorplan drew them: the register file's registers sit in channel A beside
+the coefficient and curve port-0 pins that its table writes feed, not in the
+column at the inner corner, which holds level-unit and engine cells; and the
+pixel path's cells sit in channel S along the grid SRAM's read port, not at
+the east end of channel A. The rule follows the cells.
+
+Each group stands a quarter of the way across its stretch from the south or
+west edge. On the middle line the layout's clock trees took 540 cells where
+release 1.2's took 444, and the function's cells came out 1.36% over release
+1.2's; a quarter of the way across, the trees took 450 cells and the
+function's cells 0.23% (``runs/22_spare_trial.rst``). The groups do not
+obstruct the tree builder: on one placement it built the same trees with the
+groups fixed, free or taken out. The trees follow the placement round the
+groups, and a small change there changes them much; the position a quarter
+of the way across is the one of the two tried that met the area goal. None stands
+within 10 um of an SRAM pin face, whose buffers need the room; the fabric
+script stops on a group nearer than that, and the macro halos already keep
+every row 20 um from a face.
+
+.. list-table:: Fabric of the base layout
+   :header-rows: 1
+
+   * - Stretch
+     - Extent, x and y (um)
+     - Groups
+   * - Channel S
+     - 5.1 to 2,175.3, 5.4 to 65.3
+     - 11, denser for the pixel path
+   * - West strip beside the curve SRAM
+     - 728.6 to 829.8, 65.3 to 505.9
+     - 1
+   * - East strip beside the curve SRAM
+     - 1,350.1 to 1,451.3, 65.3 to 505.9
+     - 1
+   * - Row strip above the curve SRAM
+     - 728.6 to 1,451.3, 505.9 to 525.0
+     - none, 19 um across
+   * - Channel A
+     - 5.1 to 2,175.3, 525.0 to 590.2
+     - 8, denser for the register file
+   * - Channel B
+     - 5.1 to 2,175.3, 1,049.9 to 1,115.2
+     - 10, denser for the level unit and MAC lanes
+   * - Column at the inner corner
+     - 1,451.8 to 1,511.6, 1,115.2 to 1,574.9
+     - 2
+   * - Channel N
+     - 5.1 to 1,511.6, 1,574.9 to 1,634.7
+     - 6, denser for the streamer and driver link
+   * - Total
+     -
+     - 39 groups, 702 cells, 6,392 um2
+
+The plan's estimate was about 40 groups, 700 cells and 6,600 um2; the rule
+gives 39 groups, 702 cells and 6,392 um2, 1.8% of the standard-cell area.
+``runs/spares.png`` shows the groups (generated by ``scripts/spare_image.py``,
+``make image-spares``).
+
+Distance and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check (``scripts/check_floorplan.tcl`` with
+``scripts/check_spares.tcl``) walks a 5 um grid over the core, round the macros
+and out of the notch, from every spare cell, and reports the longest route
+from a standard-cell site to the nearest group and to the nearest spare
+flip-flop. The plan asked for about 200 um; the base gives 185 um to a group,
+at the west end of channel A, and 195 um to a flip-flop, in the west strip
+beside the curve SRAM. In each denser region half the pitch along (75 um) and
+three quarters of a channel across (about 49 um) give 124 um; the check holds
+each region to the dense pitch of 150 um, since one group missing takes the
+distance there to 200 um or more. The base gives 95 to 115 um.
+
+The fabric adds one point to the placed utilization: the function's cells
+take 53.9% of the rows, as in release 1.2, and 54.9% with the fabric. The
+check's bound of 55% (the start of 45% plus 10 points for placement repair)
+applies to the function's cells, and the fabric is reported apart, because its
+cells are fixed and route only tie stubs, so they take none of the room that
+placement, repair and the router need.
+
+Area
+~~~~
+
+The standard-cell area goal is release 1.2's 344,513 um2 plus 2.5%: the
+fabric's 1.9% and 0.6% for the rest, at most 353,100 um2 by the sign-off's
+``cell_area_um2``. The function's own cells, the fabric left out, stay within
+0.5% of release 1.2's; the floorplan check of the final layout holds them to
+it.
+
+Ready for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 on, ``rtl/``, the testbench and the layout scripts of the
+base stay as released, so that make rebuilds the base byte for byte. The base's
+database is its final DEF, ``build/flow/final/ldim.def``, the one that its own
+sign-off judged, after the routed repair and fill, since the sign-off cannot
+read the layout tool's database. A metal-only change reads that DEF, takes the
+chosen spares' inputs off their tie nets (the tie nets are dont_touch in the
+flow's database, so the change clears that first), makes its connections,
+routes only the touched nets on met1 to met4, checks antennas before it writes
+and mends a miss in metal (a spare diode, or another layer), and writes a
+database of its own. Its RTL or test change is a patch in ``eco/`` that make
+applies to a copy, and its own sign-off configuration has the same limits, a
+``[frozen]`` table that names the base DEF as start and keeps ``base_layers``,
+``pins`` and ``outline``, with no metal layer held, and its own targets.
+
 RTL freeze
 ----------
 
@@ -1111,7 +1338,9 @@ The RTL is frozen at commit d16ccc5, after the first full pass to a routed
 layout, and serves both speed grades. Release 1.2 lifted the freeze only for
 the clock gates of the SRAM ports and their enables. The last change before the freeze masks the reset synchronizers' own
 reset with ``scan_mode``, which the scan shift simulation called for. A later
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. From
+release 1.3 on, the RTL stays as released with the spare-cell base, and a
+functional change is a patch in ``eco/`` on a copy (section "Spare cells").
 
 Verification figures
 --------------------

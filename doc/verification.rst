@@ -118,7 +118,7 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        clip all occur. The skip count is 1, and the link receives the rest of
        set 0 and then set 2, the newest. Frame 1 uses one of the two
        configurations throughout, and frame 2 does not use the late write.
-     - Figures, "Configuration", "Level banks and streaming", R8, R9, S1
+     - Figures, "Configuration", "Level banks and streaming", R8, R9, A1
    * - ``frame_errors``
      - A short line (958 clocks) and a long line (1,030 clocks, beyond the
        saturation of the column counter), an early vertical sync after 60
@@ -138,7 +138,7 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        starts. The clamp of the spatial filter, the engine and the curve, and
        soft-clip inputs above 8,192, all seen in the pixels. STATUS after each
        of the 24 clears, and at least one clear in the cycle of its event.
-     - "Frame checks", "Where requests meet", R6, S3
+     - "Frame checks", "Where requests meet", R6, A3
    * - ``resets``
      - Each reset alone in mid-frame: ``led_rst_n`` with the link stalled and
        the FIFO full, after which the resent set stalls again after 300 words;
@@ -163,7 +163,7 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        with the new tables. The set held at the link release skipped and the new
        set sent. The late bit alone from the late frame, and no level update
        after it.
-     - "Start-up and reset", "Where requests meet", R4, R5, S1, S2
+     - "Start-up and reset", "Where requests meet", R4, R5, A1, A2
    * - ``register_port``
      - Every register and eight unused addresses read at reset, then written
        with four patterns and read back. Every table word written and read back

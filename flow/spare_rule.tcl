@@ -20,9 +20,9 @@ set ::spare_tie_high {RESET_B}
 set ::spare_pitch 300.0
 set ::spare_dense_pitch 150.0
 set ::spare_pin_clearance 10.0
-# groups stand a quarter of the way across each stretch from its south or west edge, off its middle, where
-# the tree builder lays its trunk cells: with fixed groups on the middle line it led the trees round them,
-# in 540 cells where release 1.2's took 444 (runs/22_spare_trial.rst)
+# groups stand a quarter of the way across each stretch from its south or west edge. On the middle line the
+# placement round them gave clock trees of 540 cells where release 1.2's had 444, and the function's cells
+# ended 1.36% over release 1.2's; a quarter of the way across, 450 cells and 0.23% (runs/22_spare_trial.rst)
 set ::spare_across 0.25
 # row area narrower than this belongs to the channel beside it and gets no group of its own
 set ::spare_min_span 25.0
