@@ -501,10 +501,14 @@ Clocks
 ------
 
 Each functional clock enters through a clock mux, which passes ``scan_clk``
-when ``scan_mode`` is 1, and drives a tree of its own. The three muxes
-(``u_pix_clock_mux.u_mux``, ``u_cfg_clock_mux.u_mux`` and
-``u_led_clock_mux.u_mux``) stand at the west end of channel B, beside the
-``pix_clk`` and ``scan_clk`` pins.
+when ``scan_mode`` is 1, and drives a tree of its own. The three muxes stand
+in channel B: ``u_pix_clock_mux.u_mux`` at its west end, beside the
+``pix_clk`` and ``scan_clk`` pins, ``u_led_clock_mux.u_mux`` at about x = 712
+um, and ``u_cfg_clock_mux.u_mux`` at about x = 1,368 um, below the notch. The
+scan clock reaches the ``pix_clk`` mux straight from its pin, the ``led_clk``
+mux through a clkbuf_16 at the pin and another that the tree builder put at
+about x = 1,434 um, and the ``cfg_clk``
+mux through a clkinv_4 and a clkinv_16 at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -950,6 +954,37 @@ south edge, where the scan pins are.
 Only the shift is timed. Capture cycles (``scan_mode`` 1 and ``scan_en`` 0)
 belong to no signed-off mode, so their timing on ``scan_clk`` rests on the
 chip's own analysis.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the base layers carry a spare-cell fabric, so that a late
+fault can be mended in metal alone. There are 39 groups, each of 18 cells:
+four ``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of ``and2_2``,
+``mux2_2``, ``xor2_2``, ``a21oi_2``, ``o21ai_2``, ``buf_4`` and ``diode_2``,
+a scan flip-flop with asynchronous reset (``sdfrtp_1``) and one without
+(``sdfxtp_1``), and a ``conb_1`` tie cell. The instances are named
+``spare_gNN_<cell>``: ``inv0`` to ``inv3``, ``nand0``, ``nand1``, ``nor0``,
+``nor1``, ``and0``, ``mux0``, ``xor0``, ``aoi0``, ``oai0``, ``buf0``,
+``diode0``, ``dfr0``, ``dfx0`` and ``tie``. Every input is on the group's tie
+net ``spare_gNN_lo``, except the reset of ``dfr0``, which is on
+``spare_gNN_hi``, and no output is connected. The flip-flops' clock pins are
+tied low, so the fabric has no clock load, and the flip-flops are on no scan
+chain. The fabric takes 6,392 um2; it draws only leakage.
+
+A metal-only change starts from the base's final DEF, the one that the base's
+sign-off judged (``build/flow/final/ldim.def`` of the release's build), not
+from the layout tool's database. It takes the chosen spares' inputs off the
+tie nets, connects them, routes only the touched nets on met1 to met4, and
+mends an antenna miss in metal, with the group's diode or another layer. A
+spare flip-flop that it uses gets its clock from the nearest leaf net of its
+domain's tree, and the change's own run checks skew and insertion delay. The
+change keeps every cell, place and fill of the base, the pins and the outline,
+and may rewire any of met1 to met4. The groups' boxes in the final layout:
+
+.. begin generated spares
+
+.. end generated spares
 
 Timing
 ------

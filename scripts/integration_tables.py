@@ -301,16 +301,16 @@ def sram_power(folder):
     return powers
 
 
-# release 1.1 (run 18_release_1_1, commit ec8e020), the figures that this release is held against
-RELEASE_1_1 = {
-    "75 MHz": {"power_mw": 85.154, "liberty": 26.948, "counted": 32.0, "sequential_power_mw": 12.116,
-               "clock_power_mw": 9.458, "combinational_power_mw": 4.632, "leakage_power_mw": 0.134,
-               "groups": {"Coefficient reads": 6.213, "Level banks": 8.285, "Statistics": 4.142, "Grid": 4.142,
-                          "Curve read": 1.438, "Table writes": 2.551, "Gate cells": 0.0}},
-    "90 MHz": {"power_mw": 94.948, "liberty": 31.799, "counted": 32.0, "sequential_power_mw": 14.416,
-               "clock_power_mw": 11.182, "combinational_power_mw": 5.551, "leakage_power_mw": 0.134,
-               "groups": {"Coefficient reads": 7.456, "Level banks": 9.941, "Statistics": 4.971, "Grid": 4.971,
-                          "Curve read": 1.726, "Table writes": 2.551, "Gate cells": 0.0}},
+# release 1.2 (run 21_release_1_2, commit cf1d7c6), the figures that this release is held against
+RELEASE_1_2 = {
+    "75 MHz": {"power_mw": 60.800, "liberty": 3.378, "counted": 32.0, "sequential_power_mw": 12.117,
+               "clock_power_mw": 8.747, "combinational_power_mw": 4.559, "leakage_power_mw": 0.134,
+               "groups": {"Coefficient reads": 2.209, "Level banks": 0.540, "Statistics": 0.147, "Grid": 0.285,
+                          "Curve read": 0.018, "Table writes": 0.001, "Gate cells": 0.038}},
+    "90 MHz": {"power_mw": 66.244, "liberty": 4.026, "counted": 32.0, "sequential_power_mw": 14.417,
+               "clock_power_mw": 10.338, "combinational_power_mw": 5.462, "leakage_power_mw": 0.134,
+               "groups": {"Coefficient reads": 2.651, "Level banks": 0.648, "Statistics": 0.176, "Grid": 0.342,
+                          "Curve read": 0.022, "Table writes": 0.001, "Gate cells": 0.045}},
 }
 
 
@@ -331,7 +331,7 @@ def gate_groups(folder):
     import power_table
     instances = power_table.read_instances(folder)
     activity = power_table.read_activity(folder)
-    groups = dict.fromkeys(RELEASE_1_1["75 MHz"]["groups"], 0.0)
+    groups = dict.fromkeys(RELEASE_1_2["75 MHz"]["groups"], 0.0)
     selected = {}
     for wrapper, port, share, power, _ in power_table.sram_ports(instances, activity):
         group = gate_group(wrapper, port)
@@ -351,7 +351,7 @@ def power_table(build, reports):
         columns.append((grade, figures, srams, liberty, figures["macro_power_mw"] - liberty))
     header = ["Part (mW)"]
     for grade, _, _ in GRADES:
-        header += [grade, f"{grade}, release 1.1"]
+        header += [grade, f"{grade}, release 1.2"]
     parts = [("Total, tt, workload test", lambda f, liberty, counted: f["power_mw"], "power_mw"),
              ("Counted for IR drop, 4 mW for each SRAM", lambda f, liberty, counted: counted, "counted"),
              ("The block's own power (total less the 32.0 mW)", lambda f, liberty, counted: f["power_mw"] - counted,
@@ -365,7 +365,7 @@ def power_table(build, reports):
     for label, value, key in parts:
         row = [label]
         for grade, figures, _, liberty, counted in columns:
-            before = RELEASE_1_1[grade]
+            before = RELEASE_1_2[grade]
             row.append(f"{value(figures, liberty, counted):.1f}")
             row.append(f"{before[key] if key else before['power_mw'] - before['counted']:.1f}")
         rows.append(row)
@@ -373,15 +373,15 @@ def power_table(build, reports):
 
     groups = {grade: gate_groups(build / folder) for grade, folder, _ in GRADES}
     rows = []
-    for group in RELEASE_1_1["75 MHz"]["groups"]:
+    for group in RELEASE_1_2["75 MHz"]["groups"]:
         shares = groups["75 MHz"][1].get(group)
         row = [group, f"{100.0 * max(shares):.2f}" if shares else ""]
         for grade, _, _ in GRADES:
-            row += [f"{groups[grade][0][group]:.2f}", f"{RELEASE_1_1[grade]['groups'][group]:.2f}"]
+            row += [f"{groups[grade][0][group]:.2f}", f"{RELEASE_1_2[grade]['groups'][group]:.2f}"]
         rows.append(row)
     header = ["Gate group (mW)", "Most selected port (%)"]
     for grade, _, _ in GRADES:
-        header += [grade, f"{grade}, release 1.1"]
+        header += [grade, f"{grade}, release 1.2"]
     text += "\n\n" + table(header, rows)
 
     rows = [[f"``{name}``"] + [f"{srams[name]:.2f}" for _, _, srams, _, _ in columns] for name in sorted(columns[0][2])]
@@ -399,6 +399,30 @@ def power_table(build, reports):
         raise SystemExit("integration_tables: the IR drop items of a grade are missing")
     text += "\n\n" + table(["Grade", "Rail", "Worst drop (%)", "Worst drop (mV)", "Limit (%)", "Where (um)"], drops)
     return text
+
+
+def spare_table(final):
+    """The spare-cell groups of the final DEF: each group's box, in um."""
+    text = (final / "ldim.def").read_text()
+    dbu = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    widths = {"inv_2": 1.38, "nand2_2": 2.30, "nor2_2": 2.30, "and2_2": 2.76, "mux2_2": 4.14, "xor2_2": 5.98,
+              "a21oi_2": 3.22, "o21ai_2": 3.22, "buf_4": 2.76, "diode_2": 0.92, "sdfrtp_1": 11.50,
+              "sdfxtp_1": 9.66, "conb_1": 1.38}
+    groups = {}
+    for number, cell, x, y in re.findall(r"^\s*- spare_g(\d+)_\S+ sky130_fd_sc_hd__(\S+) \+ \S+ \( (-?\d+) (-?\d+) \)",
+                                         text, re.M):
+        if cell not in widths:
+            raise SystemExit(f"integration_tables: spare cell {cell} has no width here")
+        x0, y0 = int(x) / dbu, int(y) / dbu
+        box = groups.setdefault(number, [x0, y0, x0, y0, 0])
+        box[0], box[1] = min(box[0], x0), min(box[1], y0)
+        box[2], box[3] = max(box[2], x0 + widths[cell]), max(box[3], y0 + 2.72)
+        box[4] += 1
+    if not groups:
+        raise SystemExit("integration_tables: no spare group in the final DEF")
+    rows = [[f"``spare_g{number}_``", um(box[0]), um(box[1]), um(box[2]), um(box[3]), str(box[4])]
+            for number, box in sorted(groups.items())]
+    return table(["Group", "West (um)", "South (um)", "East (um)", "North (um)", "Cells"], rows)
 
 
 def replace_blocks(document, blocks):
@@ -436,6 +460,7 @@ def main():
         "timing": timing_table(build, reports, hold_share(final)),
         "budgets": budget_table(Path(__file__).parent.parent / "constraints"),
         "power": power_table(build, reports),
+        "spares": spare_table(final),
     }
     if len(sys.argv) == 5:
         blocks["model"] = model_table(Path(sys.argv[4]))

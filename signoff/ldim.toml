@@ -5,10 +5,11 @@ patience = 4
 [vars]
 grade = "75"
 
-# the standard-cell area of this release: release 1.1's 348,873 um2 plus 1%, counted net
+# the standard-cell area of this release: release 1.2's 344,513 um2 plus 2.5%, the spare-cell fabric's 1.9%
+# and 0.6% for the rest, counted net
 [[goal]]
 figure = "cell_area_um2"
-max = 352362
+max = 353100
 
 [files]
 synth = "build/synth/ldim.v"
