@@ -15,7 +15,7 @@ netlist and parasitics. Each grade has its own constraints and timing models.
 
 .. begin generated run
 
-The figures in the tables of this document come from the whole sign-off of each grade on the layout of commit 7914f8f (PASS at 75 MHz and PASS at 90 MHz) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
+The figures in the tables of this document come from the whole sign-off of each grade on the layout of commit fded33e (PASS at 75 MHz and PASS at 90 MHz) and, for the timing models, from ``make check-handoff`` on the views of that layout. They were written by ``scripts/integration_tables.py``.
 
 .. end generated run
 
@@ -84,35 +84,35 @@ slack of every data port. The tolerance is 20 ps.
    * - 75 MHz
      - ``ldim_ss.lib``
      - 492
-     - 9.2 (vout_data[11])
-     - 5.1 (vout_data[39])
+     - 8.0 (vout_data[21])
+     - 5.1 (led_zone[8])
    * - 75 MHz
      - ``ldim_tt.lib``
      - 492
-     - 4.9 (vout_data[38])
-     - 3.5 (vout_data[20])
+     - 4.5 (vout_data[0])
+     - 3.5 (led_level[9])
    * - 75 MHz
      - ``ldim_ff.lib``
      - 492
-     - 1.7 (vout_data[39])
-     - 1.9 (vout_data[39])
+     - 1.4 (vout_data[35])
+     - 2.2 (led_zone[1])
    * - 90 MHz
      - ``ldim_90_ss.lib``
      - 492
-     - 9.2 (vout_data[11])
-     - 5.1 (vout_data[39])
+     - 8.0 (vout_data[21])
+     - 5.1 (led_zone[8])
    * - 90 MHz
      - ``ldim_90_tt.lib``
      - 492
-     - 4.9 (vout_data[38])
-     - 3.5 (vout_data[20])
+     - 4.5 (vout_data[0])
+     - 3.5 (led_level[9])
    * - 90 MHz
      - ``ldim_90_ff.lib``
      - 492
-     - 1.7 (vout_data[39])
-     - 1.9 (vout_data[39])
+     - 1.4 (vout_data[35])
+     - 2.2 (led_zone[1])
 
-The reset ports' model slack exceeded the layout's by 0.65 to 1.94 ns.
+The reset ports' model slack exceeded the layout's by 0.64 to 2.02 ns.
 
 .. end generated model
 
@@ -541,9 +541,9 @@ arrival, the insertion delay is the latest sink and the skew the spread over
 all sinks of the tree, SRAM clock pins included. The mean over all sinks is
 given beside them. The sign-off reports a second figure, the mean over the
 rising-edge registers alone, from which the port budgets count. On this
-layout it is 3.240 ns for ``scan_clk`` in shift at ss and 3.196 ns for
-``pix_clk`` in func at ss (run ``20_power_closure``; release 1.1: 3.325 and
-3.093 ns).
+layout it is 3.063 ns for ``scan_clk`` in shift at ss and 2.960 ns for
+``pix_clk`` in func at ss (run ``23_spare_closure``; release 1.2: 3.240 and
+3.196 ns).
 
 .. begin generated clocks
 
@@ -562,148 +562,148 @@ layout it is 3.240 ns for ``scan_clk`` in shift at ss and 3.196 ns for
      - ss
      - ``pix_clk``
      - 4261
-     - 2.979
-     - 3.364
-     - 3.197
-     - 0.385
+     - 2.766
+     - 3.140
+     - 2.961
+     - 0.374
    * - func
      - ss
      - ``cfg_clk``
      - 480
-     - 2.267
-     - 2.626
-     - 2.493
-     - 0.359
+     - 2.297
+     - 2.812
+     - 2.611
+     - 0.514
    * - func
      - ss
      - ``led_clk``
      - 45
-     - 2.197
-     - 2.287
-     - 2.238
-     - 0.090
+     - 2.043
+     - 2.140
+     - 2.116
+     - 0.097
    * - func
      - tt
      - ``pix_clk``
      - 4261
-     - 1.680
-     - 1.949
-     - 1.827
-     - 0.269
+     - 1.552
+     - 1.855
+     - 1.708
+     - 0.303
    * - func
      - tt
      - ``cfg_clk``
      - 480
-     - 1.239
-     - 1.461
-     - 1.409
-     - 0.221
+     - 1.276
+     - 1.614
+     - 1.474
+     - 0.338
    * - func
      - tt
      - ``led_clk``
      - 45
-     - 1.258
-     - 1.318
-     - 1.284
-     - 0.060
+     - 1.165
+     - 1.220
+     - 1.206
+     - 0.055
    * - func
      - ff
      - ``pix_clk``
      - 4261
-     - 1.127
-     - 1.326
-     - 1.240
-     - 0.199
+     - 1.053
+     - 1.282
+     - 1.169
+     - 0.229
    * - func
      - ff
      - ``cfg_clk``
      - 480
-     - 0.810
-     - 0.963
-     - 0.936
-     - 0.153
+     - 0.844
+     - 1.076
+     - 0.989
+     - 0.232
    * - func
      - ff
      - ``led_clk``
      - 45
-     - 0.854
-     - 0.894
-     - 0.872
-     - 0.040
+     - 0.796
+     - 0.833
+     - 0.824
+     - 0.038
    * - shift
      - ss
      - ``pix_clk``
      - 4261
-     - 3.023
-     - 3.407
-     - 3.241
-     - 0.385
+     - 2.864
+     - 3.238
+     - 3.060
+     - 0.374
    * - shift
      - ss
      - ``cfg_clk``
      - 480
-     - 3.050
-     - 3.410
-     - 3.277
-     - 0.359
+     - 2.812
+     - 3.326
+     - 3.126
+     - 0.514
    * - shift
      - ss
      - ``led_clk``
      - 45
+     - 2.766
      - 2.862
-     - 2.952
-     - 2.903
-     - 0.090
+     - 2.839
+     - 0.097
    * - shift
      - tt
      - ``pix_clk``
      - 4261
-     - 1.706
-     - 1.974
-     - 1.853
-     - 0.269
+     - 1.609
+     - 1.912
+     - 1.765
+     - 0.303
    * - shift
      - tt
      - ``cfg_clk``
      - 480
-     - 1.698
-     - 1.919
-     - 1.868
-     - 0.221
+     - 1.602
+     - 1.940
+     - 1.800
+     - 0.338
    * - shift
      - tt
      - ``led_clk``
      - 45
-     - 1.650
-     - 1.710
-     - 1.677
-     - 0.060
+     - 1.586
+     - 1.641
+     - 1.626
+     - 0.055
    * - shift
      - ff
      - ``pix_clk``
      - 4261
-     - 1.144
-     - 1.343
-     - 1.256
-     - 0.199
+     - 1.091
+     - 1.320
+     - 1.207
+     - 0.229
    * - shift
      - ff
      - ``cfg_clk``
      - 480
-     - 1.117
-     - 1.270
-     - 1.243
-     - 0.153
+     - 1.068
+     - 1.300
+     - 1.213
+     - 0.232
    * - shift
      - ff
      - ``led_clk``
      - 45
-     - 1.113
-     - 1.153
-     - 1.131
-     - 0.040
+     - 1.066
+     - 1.103
+     - 1.094
+     - 0.038
 
-In shift the three trees' means lie 0.374 ns apart at ss, 0.191 ns apart at tt, 0.125 ns apart at ff.
+In shift the three trees' means lie 0.287 ns apart at ss, 0.174 ns apart at tt, 0.119 ns apart at ff.
 
 .. end generated clocks
 
@@ -735,111 +735,111 @@ in the insertion delay and skew above.
    * - ``u_coef_ram0.u_clock_gate0.u_gate``
      - ``u_coef_ram0`` port 0
      - the port's select (``en0``)
-     - 2.113
-     - 36.667
-     - 2.389
+     - 1.857
+     - 36.136
+     - 2.810
    * - ``u_coef_ram0.u_clock_gate1.u_gate``
      - ``u_coef_ram0`` port 1
      - the port's select (``en1``)
-     - 2.871
-     - 8.144
-     - 1.561
+     - 2.448
+     - 8.568
+     - 1.342
    * - ``u_coef_ram1.u_clock_gate0.u_gate``
      - ``u_coef_ram1`` port 0
      - the port's select (``en0``)
-     - 1.901
-     - 37.210
-     - 1.782
+     - 2.231
+     - 36.996
+     - 1.979
    * - ``u_coef_ram1.u_clock_gate1.u_gate``
      - ``u_coef_ram1`` port 1
      - the port's select (``en1``)
-     - 2.864
-     - 7.337
-     - 2.246
+     - 2.529
+     - 7.240
+     - 2.705
    * - ``u_coef_ram2.u_clock_gate0.u_gate``
      - ``u_coef_ram2`` port 0
      - the port's select (``en0``)
-     - 2.128
-     - 35.240
-     - 3.683
+     - 2.150
+     - 37.521
+     - 1.514
    * - ``u_coef_ram2.u_clock_gate1.u_gate``
      - ``u_coef_ram2`` port 1
      - the port's select (``en1``)
-     - 2.758
-     - 7.048
-     - 2.498
+     - 2.598
+     - 6.741
+     - 3.078
    * - ``u_curve_ram.u_clock_gate0.u_gate``
      - ``u_curve_ram`` port 0
      - the port's select (``en0``)
-     - 1.905
-     - 37.572
-     - 1.453
+     - 2.178
+     - 37.668
+     - 1.381
    * - ``u_curve_ram.u_clock_gate1.u_gate``
      - ``u_curve_ram`` port 1
      - the port's select (``en1``)
-     - 2.722
-     - 8.228
-     - 1.602
+     - 2.620
+     - 8.415
+     - 1.465
    * - ``u_engine_clock_gate.u_gate``
      - light-spread engine
      - ``row_start``, ``row_busy`` or the pixel reset
-     - 0.957
-     - 4.759
-     - 3.186
+     - 1.144
+     - 3.460
+     - 3.924
    * - ``u_grid_ram.u_clock_gate0.u_gate``
      - ``u_grid_ram`` port 0
      - the port's select (``en0``)
-     - 2.733
-     - 8.640
-     - 1.222
+     - 2.630
+     - 8.837
+     - 1.074
    * - ``u_grid_ram.u_clock_gate1.u_gate``
      - ``u_grid_ram`` port 1
      - the port's select (``en1``)
      - 2.687
-     - 8.812
-     - 1.272
+     - 9.028
+     - 1.112
    * - ``u_level_clock_gate.u_gate``
      - level unit
      - ``level_start``, ``level_busy`` or the pixel reset
-     - 1.675
-     - 4.961
-     - 2.819
+     - 1.224
+     - 5.969
+     - 2.926
    * - ``u_level_ram0.u_clock_gate0.u_gate``
      - ``u_level_ram0`` port 0
      - the port's select (``en0``)
-     - 2.824
-     - 5.893
-     - 2.279
+     - 2.584
+     - 5.535
+     - 2.115
    * - ``u_level_ram0.u_clock_gate1.u_gate``
      - ``u_level_ram0`` port 1
      - the port's select (``en1``)
-     - 2.869
-     - 7.161
-     - 1.414
+     - 2.450
+     - 7.562
+     - 1.634
    * - ``u_level_ram1.u_clock_gate0.u_gate``
      - ``u_level_ram1`` port 0
      - the port's select (``en0``)
-     - 2.889
-     - 6.139
-     - 1.743
+     - 2.601
+     - 6.707
+     - 1.831
    * - ``u_level_ram1.u_clock_gate1.u_gate``
      - ``u_level_ram1`` port 1
      - the port's select (``en1``)
-     - 2.861
-     - 6.176
-     - 2.067
+     - 2.529
+     - 6.385
+     - 2.066
    * - ``u_stats_ram.u_clock_gate0.u_gate``
      - ``u_stats_ram`` port 0
      - the port's select (``en0``)
-     - 2.605
-     - 3.781
-     - 2.908
+     - 2.663
+     - 2.740
+     - 1.985
    * - ``u_stats_ram.u_clock_gate1.u_gate``
      - ``u_stats_ram`` port 1
      - the port's select (``en1``)
-     - 2.785
-     - 5.869
-     - 1.640
+     - 2.514
+     - 3.025
+     - 2.020
 
 .. end generated gates
 
@@ -984,6 +984,250 @@ and may rewire any of met1 to met4. The groups' boxes in the final layout:
 
 .. begin generated spares
 
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - West (um)
+     - South (um)
+     - East (um)
+     - North (um)
+     - Cells
+   * - ``spare_g00_``
+     - 142.60
+     - 19.04
+     - 177.56
+     - 24.48
+     - 18
+   * - ``spare_g01_``
+     - 448.50
+     - 19.04
+     - 483.46
+     - 24.48
+     - 18
+   * - ``spare_g02_``
+     - 615.48
+     - 19.04
+     - 649.06
+     - 24.48
+     - 18
+   * - ``spare_g03_``
+     - 768.66
+     - 19.04
+     - 808.22
+     - 24.48
+     - 18
+   * - ``spare_g04_``
+     - 922.76
+     - 19.04
+     - 961.40
+     - 24.48
+     - 18
+   * - ``spare_g05_``
+     - 1,075.48
+     - 19.04
+     - 1,111.82
+     - 24.48
+     - 18
+   * - ``spare_g06_``
+     - 1,228.66
+     - 19.04
+     - 1,270.06
+     - 24.48
+     - 18
+   * - ``spare_g07_``
+     - 1,381.84
+     - 19.04
+     - 1,415.42
+     - 24.48
+     - 18
+   * - ``spare_g08_``
+     - 1,534.56
+     - 19.04
+     - 1,573.66
+     - 24.48
+     - 18
+   * - ``spare_g09_``
+     - 1,700.62
+     - 19.04
+     - 1,739.26
+     - 24.48
+     - 18
+   * - ``spare_g10_``
+     - 2,006.52
+     - 19.04
+     - 2,042.86
+     - 24.48
+     - 18
+   * - ``spare_g11_``
+     - 738.30
+     - 282.88
+     - 772.80
+     - 288.32
+     - 18
+   * - ``spare_g12_``
+     - 1,359.76
+     - 282.88
+     - 1,394.26
+     - 288.32
+     - 18
+   * - ``spare_g13_``
+     - 139.84
+     - 538.56
+     - 179.86
+     - 544.00
+     - 18
+   * - ``spare_g14_``
+     - 440.68
+     - 538.56
+     - 478.40
+     - 544.00
+     - 18
+   * - ``spare_g15_``
+     - 741.52
+     - 538.56
+     - 775.56
+     - 544.00
+     - 18
+   * - ``spare_g16_``
+     - 1,031.78
+     - 538.56
+     - 1,070.42
+     - 544.00
+     - 18
+   * - ``spare_g17_``
+     - 1,181.74
+     - 538.56
+     - 1,217.16
+     - 544.00
+     - 18
+   * - ``spare_g18_``
+     - 1,407.60
+     - 538.56
+     - 1,449.46
+     - 544.00
+     - 18
+   * - ``spare_g19_``
+     - 1,708.44
+     - 538.56
+     - 1,743.86
+     - 544.00
+     - 18
+   * - ``spare_g20_``
+     - 2,009.74
+     - 538.56
+     - 2,045.16
+     - 544.00
+     - 18
+   * - ``spare_g21_``
+     - 140.76
+     - 1,063.52
+     - 174.80
+     - 1,068.96
+     - 18
+   * - ``spare_g22_``
+     - 442.52
+     - 1,063.52
+     - 477.02
+     - 1,068.96
+     - 18
+   * - ``spare_g23_``
+     - 659.64
+     - 1,063.52
+     - 697.82
+     - 1,068.96
+     - 18
+   * - ``spare_g24_``
+     - 811.44
+     - 1,063.52
+     - 846.86
+     - 1,068.96
+     - 18
+   * - ``spare_g25_``
+     - 962.78
+     - 1,063.52
+     - 1,001.42
+     - 1,068.96
+     - 18
+   * - ``spare_g26_``
+     - 1,113.66
+     - 1,063.52
+     - 1,148.16
+     - 1,068.96
+     - 18
+   * - ``spare_g27_``
+     - 1,264.54
+     - 1,063.52
+     - 1,305.02
+     - 1,068.96
+     - 18
+   * - ``spare_g28_``
+     - 1,416.80
+     - 1,063.52
+     - 1,451.76
+     - 1,068.96
+     - 18
+   * - ``spare_g29_``
+     - 1,706.60
+     - 1,063.52
+     - 1,746.62
+     - 1,068.96
+     - 18
+   * - ``spare_g30_``
+     - 2,008.82
+     - 1,063.52
+     - 2,050.22
+     - 1,068.96
+     - 18
+   * - ``spare_g31_``
+     - 1,451.76
+     - 1,229.44
+     - 1,485.34
+     - 1,234.88
+     - 18
+   * - ``spare_g32_``
+     - 1,451.76
+     - 1,457.92
+     - 1,485.34
+     - 1,463.36
+     - 18
+   * - ``spare_g33_``
+     - 128.80
+     - 1,588.48
+     - 163.76
+     - 1,593.92
+     - 18
+   * - ``spare_g34_``
+     - 400.66
+     - 1,588.48
+     - 435.62
+     - 1,593.92
+     - 18
+   * - ``spare_g35_``
+     - 539.58
+     - 1,588.48
+     - 573.62
+     - 1,593.92
+     - 18
+   * - ``spare_g36_``
+     - 799.48
+     - 1,588.48
+     - 837.20
+     - 1,593.92
+     - 18
+   * - ``spare_g37_``
+     - 1,077.78
+     - 1,588.48
+     - 1,118.26
+     - 1,593.92
+     - 18
+   * - ``spare_g38_``
+     - 1,356.54
+     - 1,588.48
+     - 1,394.26
+     - 1,593.92
+     - 18
+
 .. end generated spares
 
 Timing
@@ -1008,89 +1252,89 @@ the negative endpoint slacks.
    * - 75 MHz
      - func
      - ss_100C_1v60
-     - +2.645
+     - +2.454
      - 0.000
-     - +0.486
+     - +0.432
      - 0.000
    * - 75 MHz
      - func
      - tt_025C_1v80
-     - +4.821
+     - +4.757
      - 0.000
-     - +0.236
+     - +0.228
      - 0.000
    * - 75 MHz
      - func
      - ff_n40C_1v95
-     - +5.224
+     - +5.184
      - 0.000
-     - +0.130
+     - +0.133
      - 0.000
    * - 75 MHz
      - shift
      - ss_100C_1v60
-     - +8.325
+     - +8.944
      - 0.000
-     - +0.555
+     - +0.536
      - 0.000
    * - 75 MHz
      - shift
      - tt_025C_1v80
-     - +15.494
+     - +15.804
      - 0.000
-     - +0.219
+     - +0.246
      - 0.000
    * - 75 MHz
      - shift
      - ff_n40C_1v95
-     - +17.841
+     - +17.367
      - 0.000
-     - +0.114
+     - +0.117
      - 0.000
    * - 90 MHz
      - func
      - ss_100C_1v60
-     - +0.423
+     - +0.232
      - 0.000
-     - +0.486
+     - +0.432
      - 0.000
    * - 90 MHz
      - func
      - tt_025C_1v80
-     - +3.172
+     - +3.045
      - 0.000
-     - +0.236
+     - +0.228
      - 0.000
    * - 90 MHz
      - func
      - ff_n40C_1v95
-     - +3.878
+     - +3.823
      - 0.000
-     - +0.130
+     - +0.133
      - 0.000
    * - 90 MHz
      - shift
      - ss_100C_1v60
-     - +8.325
+     - +8.944
      - 0.000
-     - +0.555
+     - +0.536
      - 0.000
    * - 90 MHz
      - shift
      - tt_025C_1v80
-     - +15.494
+     - +15.804
      - 0.000
-     - +0.219
+     - +0.246
      - 0.000
    * - 90 MHz
      - shift
      - ff_n40C_1v95
-     - +17.841
+     - +17.367
      - 0.000
-     - +0.114
+     - +0.117
      - 0.000
 
-Hold repair left 526 delay cells of 2741 um2, 0.77% of the standard-cell area.
+Hold repair left 432 delay cells of 2265 um2, 0.62% of the standard-cell area.
 
 .. end generated timing
 
@@ -1223,44 +1467,44 @@ group is selected.
 
    * - Part (mW)
      - 75 MHz
-     - 75 MHz, release 1.1
+     - 75 MHz, release 1.2
      - 90 MHz
-     - 90 MHz, release 1.1
+     - 90 MHz, release 1.2
    * - Total, tt, workload test
+     - 61.0
      - 60.8
-     - 85.2
+     - 66.5
      - 66.2
-     - 94.9
    * - Counted for IR drop, 4 mW for each SRAM
      - 32.0
      - 32.0
      - 32.0
      - 32.0
    * - The block's own power (total less the 32.0 mW)
+     - 29.0
      - 28.8
-     - 53.2
+     - 34.5
      - 34.2
-     - 62.9
    * - SRAM macros, Liberty power on the workload
      - 3.4
-     - 26.9
+     - 3.4
      - 4.0
-     - 31.8
+     - 4.0
    * - Sequential cells
+     - 12.2
      - 12.1
-     - 12.1
-     - 14.4
+     - 14.5
      - 14.4
    * - Clock network
+     - 9.0
      - 8.7
-     - 9.5
+     - 10.6
      - 10.3
-     - 11.2
    * - Combinational cells
+     - 4.5
      - 4.6
-     - 4.6
+     - 5.4
      - 5.5
-     - 5.6
    * - of which leakage
      - 0.1
      - 0.1
@@ -1273,51 +1517,51 @@ group is selected.
    * - Gate group (mW)
      - Most selected port (%)
      - 75 MHz
-     - 75 MHz, release 1.1
+     - 75 MHz, release 1.2
      - 90 MHz
-     - 90 MHz, release 1.1
+     - 90 MHz, release 1.2
    * - Coefficient reads
      - 35.55
      - 2.21
-     - 6.21
+     - 2.21
      - 2.65
-     - 7.46
+     - 2.65
    * - Level banks
      - 13.24
      - 0.54
-     - 8.29
+     - 0.54
      - 0.65
-     - 9.94
+     - 0.65
    * - Statistics
      - 3.57
      - 0.15
-     - 4.14
+     - 0.15
      - 0.18
-     - 4.97
+     - 0.18
    * - Grid
      - 12.51
      - 0.29
-     - 4.14
+     - 0.28
      - 0.34
-     - 4.97
+     - 0.34
    * - Curve read
      - 1.26
      - 0.02
-     - 1.44
      - 0.02
-     - 1.73
+     - 0.02
+     - 0.02
    * - Table writes
      - 0.05
      - 0.00
-     - 2.55
      - 0.00
-     - 2.55
+     - 0.00
+     - 0.00
    * - Gate cells
      - 
      - 0.04
-     - 0.00
      - 0.04
-     - 0.00
+     - 0.04
+     - 0.04
 
 .. list-table::
    :header-rows: 1
@@ -1339,7 +1583,7 @@ group is selected.
      - 0.03
    * - ``u_grid_ram``
      - 0.31
-     - 0.36
+     - 0.37
    * - ``u_level_ram0``
      - 0.29
      - 0.35
@@ -1362,7 +1606,7 @@ group is selected.
    * - 75 MHz
      - VDD
      - 0.141
-     - 2.54
+     - 2.53
      - 3
      - ``u_coef_ram1.u_sram`` (1089.97, 820.63)
    * - 75 MHz

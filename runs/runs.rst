@@ -235,3 +235,21 @@ this file give the cause and fix of each.
      - 0
      - 344,513
      - ``21_release_1_2``
+   * - spare-cell fabric, trial (d9e263d): 39 groups a quarter of the way across, both grades routed and signed off
+     - GDS, whole sign-off of both grades: all passed but record; clock report: ``cfg_clk`` 67 ps over the insertion aim in shift
+     - +2.534 (75 MHz), +0.312 (90 MHz)
+     - 0
+     - +0.083
+     - 0 edges short
+     - 0
+     - 352,520
+     - ``22_spare_trial``
+   * - spare-cell fabric, closure (fded33e): scan branch through an inverter pair at the port, repeater on a detoured single-load net; built from an empty folder
+     - GDS, whole sign-off of both grades with ``--record``: SIGNOFF PASS; clock report passed, ``cfg_clk`` latest sink 3.326 ns in shift
+     - +2.454 (75 MHz), +0.232 (90 MHz)
+     - 0
+     - +0.117
+     - 0 edges short
+     - 0
+     - 351,704
+     - ``23_spare_closure``
