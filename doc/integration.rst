@@ -974,7 +974,10 @@ chain. The fabric takes 6,392 um2; it draws only leakage.
 
 A metal-only change starts from the base's final DEF, the one that the base's
 sign-off judged (``build/flow/final/ldim.def`` of the release's build), not
-from the layout tool's database. It takes the chosen spares' inputs off the
+from the layout tool's database. ``make finish`` at release 1.3's commit
+writes it byte for byte; its SHA-256 is
+``2c9f493ae7cf46b64f9c359545edfd3043078520e77929bb8ffc325c7fd35a0d``
+(``runs/24_release_1_3.rst``). It takes the chosen spares' inputs off the
 tie nets, connects them, routes only the touched nets on met1 to met4, and
 mends an antenna miss in metal, with the group's diode or another layer. A
 spare flip-flop that it uses gets its clock from the nearest leaf net of its

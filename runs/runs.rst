@@ -253,3 +253,12 @@ this file give the cause and fix of each.
      - 0
      - 351,704
      - ``23_spare_closure``
+   * - release 1.3 (a4c3d73): ``make signoff`` from a clean checkout, both ``--release`` runs, CI
+     - GDS, DEF equal byte for byte; SIGNOFF PASS ldim and ldim-90 (30 passed) in all four sign-offs; CI 11 passed in 15 min 12 s
+     - +2.454 (75 MHz), +0.232 (90 MHz)
+     - 0
+     - +0.117
+     - 0 edges short
+     - 0
+     - 351,704
+     - ``24_release_1_3``
