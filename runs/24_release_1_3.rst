@@ -75,6 +75,15 @@ sign-offs took 153 s beside them. An earlier run of the same commit beside the
 runs above, at a load of about 25, passed the same 11 in 28 minutes 24
 seconds.
 
+Release 1.2
+-----------
+
+``make finish`` ran in a fresh clone of release 1.2's commit cf1d7c6 with an
+empty build folder at 8 threads, on a quiet machine, and built its layout to
+GDS in 642 s without an error. Its final DEF holds no spare cell. No
+sign-off of that layout was run here; release 1.2's record is
+``21_release_1_2``.
+
 Before and after
 ----------------
 
