@@ -8,11 +8,12 @@ plan against the requirements added cases A1 to A3, and the plan of the 90 MHz
 speed grade was read the same way before its trial (G1 to G3), as were the plan
 of the power recovery (P1 to P3) and that of the spare-cell fabric and later
 metal-only changes (S1 to S7). Findings S1 to S3 and S7 bear on a metal-only
-change, which this release does not make: they stay open until such a change
-is made and signed off. Each accepted finding
-changed the specification, and each is covered by a bench run, an assertion, a
-script or a sign-off check, named in the last column. The run names are those
-of ``design.json`` and ``doc/verification.rst``.
+change, and are covered by the runs of release 1.4, which makes one. The
+level hold of release 1.4 has findings of its own (E1 to E7, section "Level
+hold"). Each accepted finding changed the specification, and each is covered
+by a bench run, an assertion, a script or a sign-off check, named in the last
+column. The run names are those of ``design.json`` and
+``doc/verification.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +243,11 @@ of ``design.json`` and ``doc/verification.rst``.
        ``outline`` and holds no metal layer, because a metal-only change may
        rewire any of met1 to met4 (specification, "Spare cells", "Ready for a
        metal-only change").
-     - Open until a metal-only change is made and signed off: that change's
-       ``frozen`` check with ``cells_moved`` 0 and ``cells_removed`` 0. This
-       release makes no such change.
+     - The ``frozen`` check of release 1.4's change at both grades
+       (``ldim-eco`` and ``ldim-eco-90``), with ``cells_moved`` and
+       ``cells_removed`` 0 and no metal layer held.
+
+       .. figure-from-trial
    * - S2
      - A start named as the base's routed database cannot be read by the
        sign-off, which cannot read the layout tool's database, and the
@@ -254,10 +257,12 @@ of ``design.json`` and ``doc/verification.rst``.
      - The start is the base's final DEF, the one its own sign-off judged,
        after the routed repair and fill, kept apart from the change's output.
        The integration notes and ``tools/README.rst`` name it.
-     - Open until a metal-only change is made and signed off: that change's
-       ``frozen`` check. This release builds the DEF and rebuilds it byte for
-       byte from a clean checkout (``make signoff``, run
-       ``24_release_1_3``).
+     - The ``frozen`` check of release 1.4's change at both grades, started
+       from the base's final DEF, which ``make signoff`` rebuilds byte for
+       byte from a clean checkout (run ``24_release_1_3``, and again in
+       release 1.4).
+
+       .. figure-from-trial
    * - S3
      - A spare buffer driving a side-face SRAM address pin in a 40 um gap needs
        161 to 205 um of wire up the gap; on met4 that is a gate-area ratio of
@@ -270,8 +275,10 @@ of ``design.json`` and ``doc/verification.rst``.
        layer). The trial on the SRAM address pins is dropped, since a spare
        far from the pin cannot improve its slew.
      - The base's ``placement`` and the floorplan check's ``spare_groups``
-       (every group holds its diode). Open until a metal-only change is made
-       and signed off: that change's ``antenna`` and ``frozen`` checks.
+       (every group holds its diode). The ``antenna`` and ``frozen`` checks
+       of release 1.4's change at both grades.
+
+       .. figure-from-trial
    * - S4
      - Marking every spare dont_touch stops the tree builder at the spare
        flip-flops (ODB-0370).
@@ -320,6 +327,105 @@ of ``design.json`` and ``doc/verification.rst``.
      - From release 1.3 on, ``rtl/``, the testbench and the base's layout
        scripts stay as released; a later functional change is a patch in
        ``eco/`` with its own sign-off configuration.
-     - Open until a metal-only change is made and signed off: its rebuild of
-       the base byte for byte from a clean checkout. Release 1.3's own
-       rebuild is in run ``24_release_1_3``.
+     - Release 1.4's rebuild of the base byte for byte from a clean
+       checkout, with the base's two sign-offs and the change's two passing
+       at the same commit. Release 1.3's own rebuild is in run
+       ``24_release_1_3``.
+
+       .. figure-from-trial
+
+Level hold
+----------
+
+Revision 0x02, the level hold made in metal alone on the release 1.3 base
+(specification, "Revision 0x02: level hold"), was read the same way against
+the requirements and the whole specification, for faults at limits, on errors
+and at mode changes. The rule of ``hold`` held in every reset and frame-error
+case worked through, and the fabric's figures were found correct. Each finding
+below changed the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - In shift mode all three trees carry ``scan_clk``, and the data pin of
+       a flip-flop off the chains is timed there. The new holding copy on a
+       ``cfg_clk`` leaf feeds the new pending copy on a ``pix_clk`` leaf over
+       one short route. With the trees about 0.25 ns apart at ff, the
+       clock-to-output of ``sdfxtp_1`` (about 0.2 ns) leaves hold up to about
+       0.1 ns short with the 50 ps uncertainty, and a metal-only change cannot
+       add the hold buffers that the base used. Other new short paths and
+       removal at the new reset pins are exposed in the same way.
+     - serious
+     - Clock leaves chosen by arrival at ff and ss in both modes, not by
+       distance. The patched netlist is timed at every corner in both modes
+       on the base's extraction before the first route, and spare ``buf_4``
+       cells and inverter pairs are kept for delay.
+     - The change's timing before the first route, and the ``slack`` check
+       (hold and removal) of ``ldim-eco`` and ``ldim-eco-90``.
+
+       .. figure-from-trial
+   * - E2
+     - The sign-off finds the locked limits by the configuration's file or
+       run name. A configuration ``ldim-eco`` in a file ``ldim_eco.toml``
+       shows two lock items only, so nothing checks that it includes the
+       locked limits, and its own goals could be set after the fact.
+     - serious
+     - The configuration is a file named ``ldim.toml`` in a folder of its
+       own. Its goals (no cell added, removed, moved or resized, and the
+       bound on rerouted nets) are fixed in the specification and written
+       before the first route.
+     - ``signoff run --only lock -v`` on the change's configuration, which
+       shows the limits item among three, and its ``frozen`` and ``goals``
+       checks.
+   * - E3
+     - Freeing a spare input reroutes its group's tie net, and a diode taken
+       from an unused group to mend an antenna after the bound is set
+       reroutes one more, so ``nets_rerouted`` exceeds the bound.
+     - serious
+     - The bound counts the nets that the change names and both tie nets of
+       every group that it uses. An antenna violation is mended with the
+       diode of a group already in use, or by a change of layer.
+     - The change's ``frozen`` figure ``nets_rerouted`` against its goal, and
+       its ``antenna`` check.
+   * - E4
+     - A ``led_clk`` reset alone while held was not tested. A streamer that
+       restarted only after a completed level run would leave the driver with
+       part of a set while the pixels are compensated for the held set.
+     - minor
+     - A link reset restarts the stream at zone 0 of the newest set, which is
+       the held set while held. The patched bench tests it.
+     - Patched bench, ``resets`` run, ``led_rst_n`` with ``hold`` set.
+   * - E5
+     - ``hold`` was specified to act from a frame start, and within about
+       2 us of a pixel reset, while the configuration is taken at each
+       vertical sync. A model and RTL written from different sentences could
+       differ by a frame.
+     - minor
+     - ``hold`` is taken with every other field at the vertical sync leading
+       edge. After a pixel reset the active copy is 0 until the next vertical
+       sync takes it.
+     - Patched bench, ``resets`` run, the hold cases and ``pix_rst_n`` with
+       ``hold`` set, against the patched model.
+   * - E6
+     - An enable built from a spare flip-flop's scan multiplexer can pass
+       equivalence and the scan check and still hide the pending copy's
+       qualifier from the crossings check.
+     - minor
+     - Each enable is chosen so that the equivalence, scan and crossings
+       checks all accept it, and the choice is recorded.
+     - The change's ``crossings`` and ``equiv`` checks and the scan check.
+   * - E7
+     - The released bench checks CTRL bit 1 as an unused bit that reads 0,
+       so a patched bench that keeps every released check fails on revision
+       0x02.
+     - minor
+     - The patched bench lists the checks that the change alters (the ID and
+       CTRL bit 1) and keeps every other one.
+     - The test part of ``eco/level_hold.patch``, ``register_port`` run.

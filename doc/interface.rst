@@ -4,6 +4,28 @@ Cleobury-LDIM interface
 This document specifies what is seen at the ports of ``ldim`` and in its
 registers. The function behind them is specified in ``plan.rst``.
 
+Two revisions of the block are in use. Revision 0x01 is the block of releases
+1.0 to 1.3. Revision 0x02 is release 1.4, which adds the level hold (CTRL bit
+1, section "Level hold") and is made in metal alone on the base layers of
+release 1.3. The two revisions behave the same at every port in both speed
+grades, except for CTRL bit 1 and the value of the ID register.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - Releases
+     - Change
+   * - 0x01
+     - 0x4C44_4D01
+     - 1.0 to 1.3
+     -
+   * - 0x02
+     - 0x4C44_4D02
+     - 1.4
+     - level hold, CTRL bit 1
+
 Ports
 -----
 
@@ -213,13 +235,13 @@ nor table windows read as 0, ignore writes, and are acknowledged as registers.
    * - 0x000
      - ID
      - RO
-     - 0x4C44_4D01
-     - block identifier
+     - 0x4C44_4D01 (revision 0x01), 0x4C44_4D02 (revision 0x02)
+     - bits 7:0 revision, 31:8 0x4C_444D
    * - 0x001
      - CTRL
      - RW
      - 0x0000_0000
-     - bit 0 ``enable``
+     - bit 0 ``enable``, bit 1 ``hold`` (revision 0x02 only)
    * - 0x002
      - STATUS
      - RW1C
@@ -304,7 +326,9 @@ nor table windows read as 0, ignore writes, and are acknowledged as registers.
 
 CTRL, BLEND, SPATIAL, TEMPORAL, LEVEL_MIN, SPREAD, GAIN_MAX and CLIP form the
 configuration that the pixel domain takes at each vertical sync (``plan.rst``,
-"Configuration"). Reading them returns the value written, at once.
+"Configuration"). Reading them returns the value written, at once. CTRL reads
+as ``{30'b0, hold, enable}`` in revision 0x02. In revision 0x01 bit 1 is
+unused, so it reads as 0 and ignores writes.
 
 FRAMES, STATE and ROW_CYCLES are copies of pixel-domain state, at most 2 us old.
 The FRAMES counters and ROW_CYCLES return to 0 on a pixel-domain reset. The
@@ -327,6 +351,68 @@ zones 0 to 575 in order. The driver may hold ``led_ready`` low for any time.
 ``led_valid`` is low while either ``led_rst_n`` or ``pix_rst_n`` is asserted and
 until both releases have been synchronized. A reset of either domain drops an
 offered word that was not taken.
+
+Level hold
+----------
+
+In revision 0x02, CTRL bit 1 (``hold``) keeps the zone levels at the newest
+set. ``hold`` is taken by the pixel domain with every other configuration
+field at a vertical sync leading edge and acts from the vertical blanking
+that starts at that edge. While the configuration in force has ``hold`` set
+and a level set is valid:
+
+- no level run starts, so the newest set stays in use and no new set is sent
+  on the driver link,
+- the grid is computed every frame from the held set, so the pixels stay
+  compensated for the levels that were sent to the driver,
+- the statistics are measured as before, and FRAMES counts every error-free
+  frame.
+
+A set that was already pending or being sent when ``hold`` took effect is
+still sent whole. BLEND, SPATIAL, TEMPORAL and LEVEL_MIN act only on a level
+run, so they have no effect while held. SPREAD, GAIN_MAX, CLIP and the tables
+act on the grid and the pixels, and take effect as in revision 0x01.
+
+When ``hold`` is cleared, the first error-free frame whose configuration has
+it clear runs the level unit with the temporal filter against the held set,
+which is the previous set for that run, and the new set is sent as usual.
+
+``hold`` has no effect while no level set is valid. The first set after a
+pixel-domain reset, or after ``enable`` is set, is therefore always computed
+and sent, and it is held from the next vertical sync on. Clearing ``enable``
+clears the levels and the grid whatever ``hold`` says.
+
+.. list-table:: Hold with a reset or ``enable`` cleared
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``pix_rst_n`` alone with ``hold`` set
+     - CTRL keeps both bits. The pixel domain's copy of the configuration is
+       at reset values, ``hold`` clear, until the first vertical sync after the
+       release (V1) takes the registers again. The levels are invalid after
+       the reset, so ``hold`` has no effect on the first level run. As in
+       revision 0x01, the frame from V1 to V2 is measured and, if error-free,
+       its set is computed with the spatial filter only and sent. From V3 on,
+       while ``hold`` stays set, no level run starts and that set is held.
+   * - ``cfg_rst_n`` alone with ``hold`` set
+     - CTRL returns to 0, so ``hold`` and ``enable`` both clear. The reset
+       values are taken by the pixel domain at a vertical sync as a register
+       write is. From that sync the levels and the grid are invalid, the output
+       is at unity gain from the frame after it, and no set is sent. Software
+       sets ``enable``, and ``hold`` where wanted, again. The first set is then
+       computed before any hold applies.
+   * - ``led_rst_n`` alone with ``hold`` set
+     - Once both link resets have been synchronized, the stream starts at
+       zone 0 of the newest set, which is the held set, so the driver receives
+       the held set again, whole. The levels, the grid and the pixels are not
+       affected.
+   * - ``enable`` cleared with ``hold`` set
+     - At the vertical sync that takes it, the levels and the grid are marked
+       invalid and a pending set is dropped, as with ``hold`` clear. The output
+       is at unity gain from the next frame. When ``enable`` is set again, the
+       first error-free frame gives a first run (spatial filter only), whose
+       set is sent and then held while ``hold`` stays set.
 
 Where requests meet
 -------------------
@@ -357,3 +443,18 @@ Where requests meet
        in FRAMES as skipped.
    * - A read and a write of one register in one transfer
      - Not possible: a transfer is a read or a write.
+   * - A write of ``hold`` and the configuration capture at a vertical sync
+       (revision 0x02)
+     - As for any register write. The set taken at an edge decides that
+       edge's blanking, so a ``hold`` taken at the edge that ends an
+       error-free frame stops the level run of that blanking. ``hold`` and
+       ``enable`` written in one transfer are always taken together.
+   * - ``hold`` set and cleared again between two captures (revision 0x02)
+     - Only a value that a capture takes acts. A hold that no capture took
+       has no effect.
+   * - ``hold`` taking effect while a set is pending or being sent
+       (revision 0x02)
+     - The set is sent whole. No new set is computed while held.
+   * - A ``led_rst_n`` release while a set is held (revision 0x02)
+     - The held set is sent again from zone 0, as after any link reset while
+       the levels are valid.

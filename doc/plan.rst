@@ -267,7 +267,8 @@ blanking sequence:
    fetching line 0. If the levels are invalid, the grid is marked invalid.
 
 The whole sequence ends within 22,000 clocks of the leading edge, inside the
-shortest supported vertical blanking.
+shortest supported vertical blanking. In revision 0x02, step 2 also needs
+``hold`` clear or the levels invalid (section "Revision 0x02: level hold").
 
 During the frame, grid row r for r = 3 to 107 starts at the first active clock
 of line 10r - 15 and must end before the last active clock of line 10r - 6.
@@ -1331,6 +1332,268 @@ applies to a copy, and its own sign-off configuration has the same limits, a
 ``[frozen]`` table that names the base DEF as start and keeps ``base_layers``,
 ``pins`` and ``outline``, with no metal layer held, and its own targets.
 
+Revision 0x02: level hold
+-------------------------
+
+Release 1.4 is revision 0x02 of the block. It adds one function, the level
+hold, and is made in metal alone on the base layers of release 1.3, with the
+spare cells of the fabric. The base, revision 0x01, stays as released.
+``rtl/``, ``tb/`` and the base's scripts are not edited, make still builds the
+base's final DEF byte for byte, and its two sign-offs still pass. The register
+bit and what it does at the ports are specified in *Cleobury-LDIM interface*,
+sections "Register map" and "Level hold". Nothing else changes at any port, in
+either grade.
+
+Function
+~~~~~~~~
+
+The configuration record gains the field ``hold``, written through CTRL bit 1.
+It changes only the decision that the sequencer takes at the start of the
+vertical blanking sequence (section "Frame sequence and grid schedule"). An
+error-free frame starts a level run unless ``hold`` is set and the levels are
+valid. In that case the sequencer computes grid rows 0 to 2 from the newest
+bank, as it does after a frame with an error.
+
+.. list-table:: Decision at the start of vertical blanking
+   :header-rows: 1
+
+   * - ``enable``
+     - Frame that ended
+     - ``hold``
+     - Levels
+     - Action
+   * - clear
+     - any
+     - any
+     - any
+     - levels and grid marked invalid
+   * - set
+     - error-free
+     - clear
+     - any
+     - level run, then rows 0 to 2
+   * - set
+     - error-free
+     - set
+     - invalid
+     - level run (a first run), then rows 0 to 2
+   * - set
+     - error-free
+     - set
+     - valid
+     - rows 0 to 2 from the newest bank, no level run
+   * - set
+     - with an error
+     - any
+     - valid
+     - rows 0 to 2 from the newest bank
+   * - set
+     - with an error
+     - any
+     - invalid
+     - grid marked invalid
+
+A held frame leaves the levels, the newest bank and any pending set as they
+were, so the streamer has nothing new to start. The statistics unit and the
+frame checks work as in revision 0x01. When ``hold`` clears, the next level
+run is not a first run, because the levels are still valid, and its previous
+levels are the held set. Its target bank follows section "Level banks and
+streaming".
+
+Crossing
+~~~~~~~~
+
+``hold`` crosses to the pixel domain in the configuration handshake (section
+"Configuration") as one more bit of the record. It therefore takes one
+flip-flop in each of the handshake's four registers.
+
+.. list-table:: Registers of ``hold``
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Loaded
+     - Spare
+   * - CTRL bit 1
+     - ``cfg_clk``
+     - ``cfg_rst_n``
+     - at a CTRL write
+     - ``sdfrtp_1``
+   * - Holding copy
+     - ``cfg_clk``
+     - none
+     - where the request rises
+     - ``sdfxtp_1``
+   * - Pending copy
+     - ``pix_clk``
+     - ``pix_rst_n``
+     - at the synchronized request
+     - ``sdfrtp_1``
+   * - Active copy
+     - ``pix_clk``
+     - ``pix_rst_n``
+     - at the vertical sync leading edge
+     - ``sdfrtp_1``
+
+The holding copy is a qualified word, like the rest of
+``u_config_sync.holding``. The pending copy loads it only after the
+synchronized request shows it stable. In the change's netlist the pending
+copy's enable must still follow from the request synchronizer, so that the
+crossings check reads it as the qualifier. Each reset pin is driven by the
+synchronized reset of its domain, the net that resets the other bits of the
+same register.
+
+Resets
+~~~~~~
+
+``cfg_rst_n`` clears CTRL bit 1 together with ``enable``. The holding copy has
+no reset and takes the reset value at the first request after the release,
+at least 15 ``cfg_clk`` cycles later. The pixel domain then takes it at a
+vertical sync, as it takes any write. ``pix_rst_n`` clears the pending and
+active copies. The pending copy is refreshed within a few cycles, and the
+active copy stays 0 until the next vertical sync takes it, so ``hold`` acts
+again from that edge. The levels are invalid after a pixel reset, so the first
+level run is made whatever ``hold`` says. ``led_rst_n`` reaches none of the
+four registers. The streamer restarts at zone 0 of the newest set, which is
+the held set while the levels are held. The outcomes at the ports are given in
+*Cleobury-LDIM interface*, section "Level hold".
+
+Logic
+~~~~~
+
+The change is one bit of state in each of the four registers above, the term
+``hold && levels_valid`` in the sequencer's decision, the write enable and
+read-back of CTRL bit 1, and the two low bits of the ID in the read path. In
+the netlist that is four flip-flops and about ten to twenty gates.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+``eco/level_hold.patch`` changes the configuration record, the register
+file, the configuration crossing, the sequencer and the top level in
+``rtl/``, and the model and the testbench in ``tb/``. Make applies it to a
+copy of ``rtl/`` and ``tb/`` under ``build/eco/``, so that neither folder is
+edited. The patched copy is synthesized with the base's synthesis script and
+settings, and that netlist is the reference of the change, to which the
+final netlist is proved equal.
+
+No tool computes the metal change. It is derived from the difference between
+the reference netlist and the base's netlist, mapped by hand onto spare
+cells, and written as a readable script that finds every net, pin and spare
+in the base's final DEF by query. The spares come from groups within the
+fabric's reach of the cut points, which is 195 um to a spare flip-flop
+(section "Distance and utilization"). The change uses at most about 30 spare
+cells, four of them flip-flops. If the mapping needs more, or a flip-flop
+farther away, the trial stops and reports the count and the distances, and
+no cell is added.
+
+.. figure-from-trial
+
+Flip-flops. CTRL bit 1 and the pending and active copies use ``sdfrtp_1``
+spares (``dfr0``), whose RESET_B moves from the tie net to the synchronized
+reset of their domain. The holding copy uses an ``sdfxtp_1`` spare
+(``dfx0``). Each clock pin moves from the tie net to an ungated leaf net of
+its domain's tree. The leaf is chosen by the arrival at the pin at ff and at
+ss in both modes, not by distance alone, because the new paths between the
+trees are short. A ``pix_clk`` leaf behind the clock gate of the level unit,
+the engine or an SRAM port is not used.
+
+Enables. Each load enable is built from a spare ``mux2_2`` or from the
+flip-flop's own scan multiplexer, whichever the equivalence, scan and
+crossings checks all accept. The choice for each register is recorded with
+the spares used.
+
+.. figure-from-trial
+
+Hold on the new paths. In shift mode all three trees carry ``scan_clk``, and
+the data pin of a flip-flop off the chains is timed there. The path from the
+holding copy on a ``cfg_clk`` leaf to the pending copy on a ``pix_clk`` leaf
+is one short route, and the two trees can be about 0.25 ns apart at ff. The
+clock-to-output of ``sdfxtp_1``, about 0.2 ns, does not cover that
+difference and the 50 ps hold uncertainty, so hold can miss by up to about
+0.1 ns. Other new short paths, and removal at the new reset pins, can miss in
+the same way. The base closed such paths with hold buffers, which a
+metal-only change cannot add. The patched netlist is therefore timed at every
+corner in both modes on the base's extraction, with estimated wires for the
+new connections, before the first route. Spare ``buf_4`` cells and inverter
+pairs within the cell budget are kept for delay where a path needs it.
+
+Routing. Only the nets that the change touches are routed, on met1 to met4,
+and every other net keeps its wiring. Antennas are checked before the
+database is written. A violation is mended in metal, with the spare diode of
+a group already in use or by a change of layer, because a diode from an
+unused group would reroute one more tie net. The bound on rerouted nets is
+the nets that the change names, plus both tie nets (``spare_gNN_lo`` and
+``spare_gNN_hi``) of every group that it uses, since freeing a spare input
+reroutes its tie net. The bound is written into the change's configuration
+before the first route.
+
+.. figure-from-trial
+
+Scan. The four flip-flops stay off the scan chains, because stitching them
+would change the chains, and a chain change is not a metal-only change. The
+scan check counts them apart from the unused spare flip-flops by name. The
+chains, their lengths and their lockup latches are those of revision 0x01.
+
+The following faults are not covered by scan in this revision:
+
+- the stuck-at faults of the four flip-flops themselves,
+- faults on their data, enable and scan inputs, which no chain controls or
+  observes,
+- faults in the logic of the new spare gates, which is observable only
+  through the functional outputs (``cfg_rdata``, the driver link and the
+  pixels).
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change has its own sign-off configuration, named ``ldim-eco`` at 75 MHz
+and ``ldim-eco-90`` at 90 MHz. It includes the same locked limits, power
+goals and grade settings as the base's. The sign-off's lock check finds the
+locked limits by the configuration's file name, so the file is named
+``ldim.toml`` and stands in a folder of its own. The design description of
+the change names the patched copy of the RTL and its testbench, and its
+synthesized netlist (``files.synth``) is the reference netlist. The flip-flop
+of the holding copy is listed under its spare name with the other held words
+of the qualified crossings.
+
+.. list-table:: ``[frozen]`` of the change
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``start``
+     - the base's final DEF, ``build/flow/final/ldim.def``
+   * - ``keep``
+     - ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and
+       ``clock_tree``
+   * - ``except``
+     - the four used spare flip-flops, which add sinks to the clock trees
+   * - ``layers``
+     - none, because a metal-only change may rewire any of met1 to met4
+
+.. list-table:: Goals of the change
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+   * - ``nets_rerouted``
+     - at most the bound above
+   * - ``cell_area_um2``
+     - at most 353,100 um2
+   * - The block's own power (``own_power_mw``)
+     - at most 34.6 mW at 75 MHz and 40.9 mW at 90 MHz, as in release 1.2
+
+No cell is added, removed or resized, so the cell area is the base's. Both
+grades of the change must pass, and the base's two sign-offs must pass at the
+same commit. The change's clock report and a layer-by-layer comparison of its
+GDS with the base's are made beside the sign-off (*Cleobury-LDIM
+verification*, section "Revision 0x02"). Only the interconnect and its vias
+may differ, and the integration notes list the masks that do.
+
 RTL freeze
 ----------
 
@@ -1341,6 +1604,7 @@ reset with ``scan_mode``, which the scan shift simulation called for. A later
 RTL change needs a reason from a report, a review or a failing test. From
 release 1.3 on, the RTL stays as released with the spare-cell base, and a
 functional change is a patch in ``eco/`` on a copy (section "Spare cells").
+Revision 0x02 is such a patch (section "Revision 0x02: level hold").
 
 Verification figures
 --------------------

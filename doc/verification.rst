@@ -549,3 +549,157 @@ Not covered
   Only the shift is simulated.
 - The testbench's own runs on the synthesized and routed netlists beyond the
   sign-off's gate-level check, which passed on the layout of ba7e776.
+
+Revision 0x02
+-------------
+
+Revision 0x02 is verified with the testbench and the model as patched by
+``eco/level_hold.patch``, in the copy that make builds under ``build/eco/``.
+The patched model takes ``hold`` with the rest of the configuration at each
+leading edge and takes the decision of *Cleobury-LDIM specification*, section
+"Revision 0x02: level hold". CI applies the patch and runs the patched bench
+on every landing, beside the released bench on the released RTL.
+
+Patched testbench
+~~~~~~~~~~~~~~~~~
+
+The patched bench keeps every check of the released one except the two that
+the change alters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision 0x01
+     - Revision 0x02
+   * - ID
+     - reads 0x4C44_4D01
+     - reads 0x4C44_4D02
+   * - CTRL field mask
+     - bit 1 unused, reads 0 after every write
+     - bit 1 reads back as written
+
+The bench keeps its four runs. The new cases go into ``register_port`` and
+``resets``. ``workload`` and ``frame_errors`` are not changed, so the figures
+and the activity that the power goals are measured on are those of the
+released runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 34 32
+
+   * - Case
+     - Run
+     - Drives
+     - Checks
+   * - CTRL
+     - ``register_port``
+     - Both bits written with the four patterns, and each bit alone, then read
+       back.
+     - CTRL reads ``{30'b0, hold, enable}``.
+   * - ID
+     - ``register_port``
+     - Read at reset and after a write of each pattern.
+     - 0x4C44_4D02 every time.
+   * - Hold in mid-traffic
+     - ``resets``
+     - ``hold`` set with the video running, the levels valid and no set
+       pending or being sent, and kept for at least two error-free frames.
+     - No level run starts and no set is sent in those frames, FRAMES counts
+       them, and every output pixel matches the model.
+   * - Hold cleared
+     - ``resets``
+     - ``hold`` cleared after the held frames.
+     - The next set is filtered against the held one, not computed as a first
+       run, and is sent whole.
+   * - Hold before the first valid set
+     - ``resets``
+     - ``hold`` set with ``enable`` while the levels are invalid.
+     - The first set is computed with the spatial filter only and sent, and no
+       level run starts after it while ``hold`` stays set.
+   * - ``enable`` cleared with ``hold`` set
+     - ``resets``
+     - ``enable`` cleared while a set is held.
+     - Levels and grid invalid, unity gain from the next frame, no set sent.
+   * - ``cfg_rst_n`` alone with ``hold`` set
+     - ``resets``
+     - The reset in mid-traffic while a set is held, and a CTRL read that
+       starts in the first cycle after it ends.
+     - CTRL reads 0. The reset-value configuration is taken at a leading
+       edge, and the output is at unity gain from the frame after it.
+   * - ``pix_rst_n`` alone with ``hold`` set
+     - ``resets``
+     - The reset in mid-frame while a set is held, with the video running,
+       and a CTRL read that starts in the first ``cfg_clk`` cycle after it
+       ends.
+     - CTRL reads both bits set. The first measured frame gives a new set,
+       which is sent and then held.
+   * - ``led_rst_n`` alone with ``hold`` set
+     - ``resets``
+     - The reset while the held set is partly sent, with ``led_ready`` high
+       and a register read starting in the first cycle after it ends.
+     - The held set is sent again from zone 0, whole. The pixels are not
+       affected.
+
+.. figure-from-trial
+
+Coverage and mutants of revision 0x02 are measured on the patched RTL by the
+change's own sign-off, with the bars of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Bar
+   * - Lines
+     - 90%
+   * - Branches
+     - 90%
+   * - Mutants over all modules
+     - 26 of 30 caught
+   * - Mutants in control logic
+     - 14 of 20 caught
+
+.. figure-from-trial
+
+Checks of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside its sign-off, the change's layout is held to the checks below. Each is
+also run once on a bad copy of its input, given in the last column, and must
+fail there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Check
+     - Holds
+     - Bad input
+   * - Scan check
+     - The chains and their lengths are those of revision 0x01. The four used
+       spare flip-flops are counted apart by name, as the unused ones are, and
+       no spare flip-flop is on a chain.
+     - One used spare flip-flop stitched into a chain.
+   * - Floorplan check of the final layout
+     - Reports the spares used and left, by cell and in all, and that every
+       spare kept its master and its place from the base.
+     - One used spare moved by one site.
+   * - Clock report of the change
+     - Skew within the specification's limits, SRAM clock pins included, and
+       the latest sink at least 50 ps under the 3.5 ns limit, in both modes
+       at every corner, with the four new sinks.
+     - A used flip-flop's clock pin moved to a leaf that arrives late.
+   * - Layer comparison of the GDS
+     - An XOR of the base's and the change's GDS, layer by layer, lists the
+       layers that differ. It fails if any layer other than mcon, met1 to
+       met4 and the vias between them differs, so li1 and every layer under
+       it must be equal, as must via4 and met5.
+     - One poly shape added to a copy of the change's GDS.
+
+.. figure-from-trial
+
+The scan shift simulation and the four-state reset simulation run on the
+change's routed netlist as on the base's. The faults that scan does not cover
+in revision 0x02 are listed in *Cleobury-LDIM specification*, section
+"Revision 0x02: level hold", under "Scan".
