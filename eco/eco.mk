@@ -1,0 +1,147 @@
+# revision 0x02: the level hold, made in metal alone on the released base
+ECO_DIR = $(BUILD)/eco
+ECO_SOURCE_DIR = $(ECO_DIR)/source
+ECO_PATCH = eco/level_hold.patch
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(RTL_FILES))
+
+# the released RTL and testbench, copied and patched
+ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v))
+ECO_SOURCE_STAMP = $(ECO_SOURCE_DIR)/stamp.$(ECO_SOURCE_KEY)
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE_STAMP)
+
+$(ECO_SOURCE_STAMP):
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# the patched RTL through the base's synthesis script and settings; the reference of the change's netlist
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_KEY := $(call content_key,$(ECO_SOURCE_STAMP) $(LAYOUT_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACROS_STAMP))
+ECO_SYNTH_STAMP = $(ECO_SYNTH_DIR)/stamp.$(ECO_SYNTH_KEY)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP) $(MACROS_STAMP)
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_RUN) $(ECO_SYNTH_DIR)/ldim.v $(ECO_SYNTH_DIR)/stages $(LAYOUT_SDC) $(ECO_RTL_FILES) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; false)
+	$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
+	touch $@
+
+# the change on the base's final DEF: spares wired in, the touched nets routed with every other net held
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_LAYOUT_KEY := $(call content_key,eco/level_hold.tcl eco/route_touched.tcl eco/splice_nets.py $(FINISH_STAMP))
+ECO_LAYOUT_STAMP = $(ECO_LAYOUT_DIR)/stamp.$(ECO_LAYOUT_KEY)
+ECO_LAYOUT_ENV = MACRO_LEFS="$(MACRO_LEFS)" WORK_DIR=$(abspath $(ECO_LAYOUT_DIR))
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT_STAMP)
+
+$(ECO_LAYOUT_STAMP): $(FINISH_STAMP)
+	rm -rf $(ECO_LAYOUT_DIR)
+	mkdir -p $(ECO_LAYOUT_DIR)
+	$(ECO_LAYOUT_ENV) BASE_DEF=$(FINAL_DIR)/ldim.def $(PNR_RUN) eco/level_hold.tcl > $(ECO_LAYOUT_DIR)/edit.log 2>&1 || \
+	    (tail -20 $(ECO_LAYOUT_DIR)/edit.log; false)
+	grep -E "^spare|touched" $(ECO_LAYOUT_DIR)/edit.log
+	$(ECO_LAYOUT_ENV) DEF=$(ECO_LAYOUT_DIR)/edited.def NETS=$(ECO_LAYOUT_DIR)/touched_nets.txt \
+	    $(PNR_RUN) eco/route_touched.tcl > $(ECO_LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/route.log; false)
+	grep -E "nets held|ANT-000[12]|DRT-9951" $(ECO_LAYOUT_DIR)/route.log
+	grep -q "ANT-0002\] Found 0 net violations" $(ECO_LAYOUT_DIR)/route.log || (echo "antenna violations on the routed nets"; false)
+	grep -q "ANT-0001\] Found 0 pin violations" $(ECO_LAYOUT_DIR)/route.log || (echo "antenna violations on the routed nets"; false)
+	test ! -s $(ECO_LAYOUT_DIR)/route_drc.rpt || (echo "the router left violations"; head $(ECO_LAYOUT_DIR)/route_drc.rpt; false)
+	python3 eco/splice_nets.py $(FINAL_DIR)/ldim.def $(ECO_LAYOUT_DIR)/routed.def $(ECO_LAYOUT_DIR)/touched_nets.txt \
+	    $(ECO_LAYOUT_DIR)/ldim.def
+	touch $@
+
+# the change's database, final DEF, netlist, extraction and GDS, through the flow's last steps
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_DIR)/results/sky130hd/ldim/$(ECO_VARIANT)
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_FINISH_STAMP = $(ECO_FINAL_DIR)/stamp.$(ECO_LAYOUT_KEY)
+
+.PHONY: eco-finish
+eco-finish: $(ECO_FINISH_STAMP)
+
+$(ECO_FINISH_STAMP): $(ECO_LAYOUT_STAMP)
+	rm -rf $(ECO_FINAL_DIR) $(ECO_RESULTS) $(FLOW_DIR)/logs/sky130hd/ldim/$(ECO_VARIANT) \
+	    $(FLOW_DIR)/reports/sky130hd/ldim/$(ECO_VARIANT) $(FLOW_DIR)/objects/sky130hd/ldim/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	DEF_FILE=$(ECO_LAYOUT_DIR)/ldim.def ODB_FILE=$(ECO_RESULTS)/6_1_fill.odb MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(PNR_RUN) eco/read_layout.tcl > $(ECO_LAYOUT_DIR)/read.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/read.log; false)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/ldim.def
+	python3 flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/ldim.gds
+	touch $@
+
+# the patched netlist timed before routing: the base sign-off's extraction of each corner for the nets
+# that the change leaves alone, estimated wires for the rest, both modes (func at the 90 MHz grade)
+ECO_TRIAL_DIR = $(ECO_DIR)/trial
+ECO_TRIAL_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+
+.PHONY: eco-timing-estimate
+eco-timing-estimate: $(ECO_LAYOUT_STAMP)
+	rm -rf $(ECO_TRIAL_DIR)
+	mkdir -p $(ECO_TRIAL_DIR)
+	for entry in $(ECO_TRIAL_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    test -f $(SIGNOFF_PARASITICS)/$${entry#*:}.spef || { echo "no base extraction, run the base's sign-off"; exit 1; }; \
+	    python3 eco/strip_spef.py $(SIGNOFF_PARASITICS)/$${entry#*:}.spef $(ECO_LAYOUT_DIR)/touched_nets.txt \
+	        $(ECO_TRIAL_DIR)/$$corner.spef || exit 1; \
+	done
+	status=0; \
+	for mode in func shift; do \
+	    sdc=constraints/ldim_shift.sdc; test $$mode = shift || sdc=$(LAYOUT_SDC); \
+	    for entry in $(ECO_TRIAL_CORNERS); do \
+	        corner=$${entry%%:*}; \
+	        DEF=$(ECO_LAYOUT_DIR)/edited.def SPEF=$(ECO_TRIAL_DIR)/$$corner.spef CORNER=$$corner MODE=$$mode SDC=$$sdc \
+	            SPARES=$(ECO_LAYOUT_DIR)/spares_used.txt MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	            $(PNR_RUN) eco/timing_estimate.tcl > $(ECO_TRIAL_DIR)/$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	    wait; \
+	done; \
+	for mode in func shift; do \
+	    for entry in $(ECO_TRIAL_CORNERS); do \
+	        log=$(ECO_TRIAL_DIR)/$${mode}_$${entry%%:*}.log; \
+	        grep -E "^(change .* worst|design)" $$log || { echo "$$log: no result"; status=1; }; \
+	        ! grep -qE "^change .* worst -" $$log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# the registers whose next state the patch changes, between the base's and the patched RTL's netlists
+.PHONY: eco-difference
+eco-difference: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
+	python3 eco/netlist_compare.py $(SLOW_CELL_LIB) $(SYNTH_DIR)/ldim.v $(ECO_SYNTH_DIR)/ldim.v | tee $(ECO_DIR)/difference.txt
+
+# the change's final netlist against the patched RTL's, every register and macro input by simulation, the
+# spare flip-flops matched to the registers that they stand for; the sign-off's equivalence check is the proof
+.PHONY: eco-compare
+eco-compare: $(ECO_FINISH_STAMP) $(ECO_SYNTH_STAMP)
+	python3 eco/netlist_compare.py $(SLOW_CELL_LIB) $(ECO_SYNTH_DIR)/ldim.v $(ECO_RESULTS)/6_final.v \
+	    $(ECO_LAYOUT_DIR)/registers.txt | tee $(ECO_DIR)/compare.txt
+	tail -1 $(ECO_DIR)/compare.txt | grep -q "^0 added, 0 removed, 0 differ"
+
+# hand-off views of revision 0x02, built and read back as the base's are, in folders of their own
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
+ECO_VIEWS = HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) RESULTS=$(ECO_RESULTS) FINAL_DIR=$(ECO_FINAL_DIR)
+
+.PHONY: eco-handoff eco-check-handoff
+eco-handoff: $(ECO_FINISH_STAMP)
+	$(MAKE) --no-print-directory handoff $(ECO_VIEWS) FINISH_STAMP=$(ECO_FINISH_STAMP)
+
+eco-check-handoff:
+	$(MAKE) --no-print-directory check-handoff $(ECO_VIEWS) HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff-check
+
+# picture of the change: the spares that it uses and the nets that it routed
+.PHONY: eco-image
+eco-image: $(ECO_FINISH_STAMP)
+	$(PYTHON_EXE) eco/change_image.py $(ECO_FINAL_DIR)/ldim.def $(ECO_LAYOUT_DIR)/spares_used.txt \
+	    $(ECO_LAYOUT_DIR)/touched_nets.txt runs/change.png $(CELL_LEF) $(MACRO_LEFS)
