@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/checks.mk
 
 KIT_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v

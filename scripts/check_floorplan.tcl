@@ -1,7 +1,8 @@
 # usage: DEF=placed.def STAGE=placed MACRO_LEFS="..." openroad -exit scripts/check_floorplan.tcl
 # STAGE=floorplan holds the utilization to its starting target, and STAGE=placed allows for repair and checks the pins
 # and the spare-cell fabric. STAGE=final also compares the fabric with the placed layout (PLACED_DEF) and the
-# function's own cells with release 1.2's.
+# function's own cells with release 1.2's. STAGE=eco reads a metal-only change of the final layout: the spares it
+# uses are reported instead of failed, and every cell is compared with the base's final DEF (BASE_DEF).
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
@@ -172,9 +173,9 @@ if {$stage eq "floorplan"} {
     set pass [expr {$utilization <= $utilization_target + $repair_allowance}]
 }
 # the final layout adds the clock trees and the repairs, which the sign-off's cell area goal bounds
-if {$stage eq "final"} {
-    puts [format "utilization: %.1f%% of %.0f um2 of rows at the final layout (cells and taps %.0f um2), not bound here" \
-        $utilization $row_area [expr {$cell_area - $fabric_area}]]
+if {$stage in {final eco}} {
+    puts [format "utilization: %.1f%% of %.0f um2 of rows at the %s (cells and taps %.0f um2), not bound here" \
+        $utilization $row_area [expr {$stage eq "eco" ? "change" : "final layout"}] [expr {$cell_area - $fabric_area}]]
 } else {
     verdict $pass utilization [format "%.1f%% of %.0f um2 of rows at the %s (cells and taps %.0f um2), %s%% at the start" \
         $utilization $row_area $stage [expr {$cell_area - $fabric_area}] $utilization_target]

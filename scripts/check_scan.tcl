@@ -113,11 +113,29 @@ foreach inst [$block getInsts] {
 proc spare {inst} {
     string match spare_g* [$inst getName]
 }
+
+# the spare flip-flops that a metal-only change uses (USED_SPARE_FLOPS) are counted apart again
+set used_check [info exists ::env(USED_SPARE_FLOPS)]
+set used_unknown {}
+if {$used_check} {
+    foreach name $::env(USED_SPARE_FLOPS) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![spare $inst] || ![scan_flop $inst]} {
+            lappend used_unknown $name
+        } else {
+            set used($inst) 1
+        }
+    }
+}
+
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
     if {[scan_flop $inst]} {
-        if {[spare $inst]} {
+        if {[info exists used($inst)]} {
+            incr used_flops
+        } elseif {[spare $inst]} {
             incr spare_flops
         } else {
             incr scan_flops
@@ -125,6 +143,15 @@ foreach inst [$block getInsts] {
     }
 }
 set spares_on_chains {}
+set used_on_chains {}
+
+# chain lengths of the base as flops:lockups (SCAN_BASE_CHAINS), which the change must keep
+set base_chains {}
+if {[info exists ::env(SCAN_BASE_CHAINS)]} {
+    set base_chains $::env(SCAN_BASE_CHAINS)
+    verdict [expr {[llength $base_chains] == $chain_count}] base_chains \
+        "[llength $base_chains] chains of the base given, $chain_count expected"
+}
 
 set lengths {}
 set stitched 0
@@ -160,7 +187,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set pending $inst
             continue
         }
-        if {[spare $inst]} {
+        if {[info exists used($inst)]} {
+            lappend used_on_chains [$inst getName]
+            lappend misses "used spare flop [$inst getName] on the chain"
+        } elseif {[spare $inst]} {
             lappend spares_on_chains [$inst getName]
             lappend misses "spare flop [$inst getName] on the chain"
         }
@@ -197,6 +227,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend misses "ends on synchronizer first stage [$last getName]"
     }
 
+    if {[llength $base_chains] == $chain_count} {
+        lassign [split [lindex $base_chains $chain] :] base_flops base_lockups
+        if {[llength $flops] != $base_flops || $lockups != $base_lockups} {
+            lappend misses "the base has $base_flops flops and $base_lockups lockup latches"
+        }
+    }
+
     verdict [expr {[llength $misses] == 0}] "chain $chain" \
         [format "%d flops, %d lockup latches at %d tree crossings%s" [llength $flops] $lockups $crossings \
             [expr {[llength $misses] ? ", [join $misses {, }]" : ""}]]
@@ -205,9 +242,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {$stitched == $scan_flops}] coverage "$stitched of $scan_flops scan flops on the chains"
-verdict [expr {[llength $spares_on_chains] == 0}] spares [format \
-    "%d spare flip-flops of the fabric counted apart, %d on a chain (clock pins tied low, left out by name)%s" \
-    $spare_flops [llength $spares_on_chains] [expr {[llength $spares_on_chains] ? ": [join $spares_on_chains {, }]" : ""}]]
+if {!$used_check} {
+    verdict [expr {[llength $spares_on_chains] == 0}] spares [format \
+        "%d spare flip-flops of the fabric counted apart, %d on a chain (clock pins tied low, left out by name)%s" \
+        $spare_flops [llength $spares_on_chains] [expr {[llength $spares_on_chains] ? ": [join $spares_on_chains {, }]" : ""}]]
+} else {
+    # the spares left keep their clock pins on their group's low tie
+    set untied {}
+    foreach inst [$block getInsts] {
+        if {[spare $inst] && [scan_flop $inst] && ![info exists used($inst)]} {
+            regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+            set net [[$inst findITerm CLK] getNet]
+            if {$net eq "NULL" || [$net getName] ne "${group}_lo"} {
+                lappend untied [$inst getName]
+            }
+        }
+    }
+    verdict [expr {[llength $spares_on_chains] == 0 && [llength $untied] == 0}] spares [format \
+        "%d spare flip-flops left, counted apart, %d on a chain, %d with the clock pin off its tie%s" \
+        $spare_flops [llength $spares_on_chains] [llength $untied] \
+        [expr {[llength $spares_on_chains] + [llength $untied] ? ": [join [concat $spares_on_chains $untied] {, }]" : ""}]]
+
+    set clocks {}
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [array names used]] {
+        set net [[$inst findITerm CLK] getNet]
+        if {[info exists clock_tree($inst)]} {
+            set clock "$clock_tree($inst) tree"
+        } elseif {$net eq "NULL"} {
+            set clock "clock pin open"
+        } else {
+            set clock "clock on [$net getName]"
+        }
+        lappend clocks "[$inst getName] ([[$inst getMaster] getName], $clock)"
+    }
+    set pass [expr {$used_flops > 0 && [llength $used_unknown] == 0 && [llength $used_on_chains] == 0}]
+    verdict $pass used_spares [format "%d spare flip-flops used by the change, counted apart, %d on a chain%s%s" \
+        $used_flops [llength $used_on_chains] \
+        [expr {[llength $used_unknown] ? ", named but no spare flip-flop of the layout ([join $used_unknown {, }])" : ""}] \
+        [expr {[llength $clocks] ? ": [join $clocks {, }]" : ""}]]
+}
 verdict [expr {100.0 * ($longest - $shortest) / $longest <= $length_spread}] balance \
     "lengths $shortest to $longest (within $length_spread%)"
 

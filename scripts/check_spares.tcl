@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# each group whole, fixed, every input on its tie nets (the reset high), no output connected
+# each group whole, fixed, every input on its tie nets (the reset high), no output connected. In a change's
+# layout a spare with an input on another net or an output connected is used, not faulty.
 set faults {}
+array unset used_spares
 set spare_cells 0
 set flops {}
 dict for {number members} $groups {
@@ -53,12 +55,16 @@ dict for {number members} $groups {
             set pin [[$iterm getMTerm] getName]
             if {[$iterm isInputSignal]} {
                 set tie [expr {$pin in $::spare_tie_high ? $high : $low}]
-                if {$tie eq "NULL" || $net ne $tie} {
+                if {$stage eq "eco" && $net ne "NULL" && $net ne $tie} {
+                    set used_spares([$inst getName]) $master
+                } elseif {$tie eq "NULL" || $net ne $tie} {
                     lappend faults "[$inst getName]/$pin is not tied"
                 }
             } elseif {[$iterm isOutputSignal]} {
                 set tie [expr {$name ne "tie" ? "NULL" : $pin eq "LO" ? $low : $high}]
-                if {$net ne $tie} {
+                if {$stage eq "eco" && $net ne "NULL" && $net ne $tie} {
+                    set used_spares([$inst getName]) $master
+                } elseif {$net ne $tie} {
                     lappend faults "[$inst getName]/$pin drives [expr {$net eq {NULL} ? {nothing} : [$net getName]}]"
                 }
             }
@@ -72,7 +78,12 @@ dict for {number members} $groups {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {![string match spare_g${number}_* [[$iterm getInst] getName]]} {
+            if {[string match spare_g${number}_* [[$iterm getInst] getName]]} {
+                continue
+            }
+            if {$stage eq "eco"} {
+                set used_spares(spare_g${number}_tie) [dict get $expected tie]
+            } else {
                 lappend faults "[$net getName] reaches [[$iterm getInst] getName]"
             }
         }
@@ -80,10 +91,31 @@ dict for {number members} $groups {
 }
 set group_count [dict size $groups]
 set share [expr {$cell_area > 0 ? 100.0 * $fabric_area / $cell_area : 0}]
+set whole [expr {$stage eq "eco" ? ", each whole and fixed, the cells left tied" : ", each whole, fixed and tied, no output connected"}]
 verdict [expr {$group_count > 0 && [llength $faults] == 0}] spare_groups [format \
     "%d groups, %d cells, %.0f um2, %.2f%% of the standard-cell area%s" $group_count $spare_cells $fabric_area $share \
-    [expr {[llength $faults] ? ": [join [lrange $faults 0 5] {, }][expr {[llength $faults] > 6 ? " and [expr {[llength $faults] - 6}] more" : ""}]" : ", each whole, fixed and tied, no output connected"}]]
+    [expr {[llength $faults] ? ": [join [lrange $faults 0 5] {, }][expr {[llength $faults] > 6 ? " and [expr {[llength $faults] - 6}] more" : ""}]" : $whole}]]
 puts [format "fabric: %d spare flip-flops, left out of the scan chains by name (clock pins tied low)" [llength $flops]]
+
+# spares used by the change and left, by cell
+if {$stage eq "eco"} {
+    set used_list [lmap name [lsort [array names used_spares]] {
+        string cat $name " " [string map {sky130_fd_sc_hd__ {}} $used_spares($name)]
+    }]
+    puts [format "spares used: %d of %d cells%s" [llength $used_list] $spare_cells \
+        [expr {[llength $used_list] ? ": [join $used_list {, }]" : ""}]]
+    set left [dict create]
+    dict for {number members} $groups {
+        foreach member $members {
+            lassign $member name inst
+            if {![info exists used_spares([$inst getName])]} {
+                dict incr left [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+            }
+        }
+    }
+    puts [format "spares left: %d cells, %s" [expr {$spare_cells - [llength $used_list]}] \
+        [join [lmap {cell count} [lsort -stride 2 $left] {string cat $count " " $cell}] {, }]]
+}
 
 # none within 10 um of an SRAM pin face
 set faces [spare_pin_faces $block]
@@ -254,10 +286,11 @@ if {[llength $group_insts]} {
     verdict 0 spare_distance "no spare group"
 }
 
-# the final layout: every spare where placement left it, and the function's own cells against release 1.2's
-if {$stage eq "final"} {
+# the final layout: every spare where placement left it, and the function's own cells against release 1.2's.
+# A change's layout is held to the base's final layout instead.
+if {$stage in {final eco}} {
     set placed [dict create]
-    set stream [open $::env(PLACED_DEF)]
+    set stream [open [expr {$stage eq "eco" ? $::env(BASE_DEF) : $::env(PLACED_DEF)}]]
     foreach line [split [read $stream] "\n"] {
         if {[regexp {^\s*- (spare_g\S+) (\S+) \+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master - x y orient]} {
             dict set placed $name [list $master $x $y $orient]
@@ -274,9 +307,10 @@ if {$stage eq "final"} {
             lappend changed "$name $before -> $now"
         }
     }
+    set reference [expr {$stage eq "eco" ? "base" : "placed layout"}]
     verdict [expr {[dict size $placed] == [llength $group_insts] && [llength $changed] == 0}] spare_unchanged [format \
-        "%d of %d spare cells of the placed layout kept master and place%s" [expr {[llength $group_insts] - [llength $changed]}] \
-        [dict size $placed] [expr {[llength $changed] ? ": [join [lrange $changed 0 3] {, }]" : ""}]]
+        "%d of %d spare cells of the %s kept master and place%s" [expr {[llength $group_insts] - [llength $changed]}] \
+        [dict size $placed] $reference [expr {[llength $changed] ? ": [join [lrange $changed 0 3] {, }]" : ""}]]
 
     set tap_area 0.0
     foreach inst [$block getInsts] {
@@ -289,4 +323,51 @@ if {$stage eq "final"} {
     verdict [expr {abs($growth) <= $release_tolerance}] function_area [format \
         "the function's cells %.0f um2, %+.2f%% against release 1.2's %.0f (within %.1f%%); with the fabric %.0f um2" \
         $function_area $growth $release_cell_area $release_tolerance [expr {$function_area + $fabric_area}]]
+}
+
+# a metal-only change: every cell of the base keeps master, place and orientation, and none is added
+if {$stage eq "eco"} {
+    set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
+    set base [dict create]
+    set unparsed {}
+    set inside 0
+    set stream [open $::env(BASE_DEF)]
+    while {[gets $stream line] >= 0} {
+        if {!$inside} {
+            set inside [regexp {^COMPONENTS } $line]
+            continue
+        }
+        if {[regexp {^END COMPONENTS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+) ;$} $line -> name master x y orient]} {
+            dict set base $name [list $master $x $y [expr {[dict exists $orients $orient] ? [dict get $orients $orient] : $orient}]]
+        } elseif {[string trim $line] ne ""} {
+            lappend unparsed [string trim $line]
+        }
+    }
+    close $stream
+    set total [dict size $base]
+    set changed {}
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base $name]} {
+            lappend added $name
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        if {$now ne [dict get $base $name]} {
+            lappend changed "$name [dict get $base $name] -> $now"
+        }
+        dict unset base $name
+    }
+    set removed [dict keys $base]
+    set faults [concat $changed [lmap name $added {string cat $name " added"}] [lmap name $removed {string cat $name " removed"}] \
+        [lmap line $unparsed {string cat "unread line of the base: " $line}]]
+    verdict [expr {$total > 0 && [llength $faults] == 0}] cells_unchanged [format \
+        "%d of %d cells of the base kept master, place and orientation, %d added, %d removed%s" \
+        [expr {$total - [llength $changed] - [llength $removed]}] $total [llength $added] [llength $removed] \
+        [expr {[llength $faults] ? ": [join [lrange $faults 0 3] {, }]" : ""}]]
 }

@@ -1,6 +1,7 @@
 # usage: DEF=ldim.def SPEF=ldim.spef CORNER=ss|tt|ff MODE=func|shift MACRO_LEFS="..." MACRO_LIBS="..." openroad -exit scripts/clock_report.tcl
 # SPEF=placement estimates the wires of a placed tree instead. SDC, if given, replaces the mode's constraints
-# (the clock gates' enables are timed at its periods).
+# (the clock gates' enables are timed at its periods). INSERTION_LIMIT, if given, tightens the bound on the latest
+# sink, and USED_SPARE_FLOPS names spare flip-flops that a metal-only change put on the trees.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(CORNER)
@@ -10,6 +11,10 @@ set libraries {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80
 # limits of the specification
 set skew_limit {pix 0.6 cfg 0.8 led 0.8}
 set insertion_limit 3.5
+set insertion_bound $insertion_limit
+if {[info exists ::env(INSERTION_LIMIT)] && $::env(INSERTION_LIMIT) ne ""} {
+    set insertion_bound $::env(INSERTION_LIMIT)
+}
 set shift_spread_limit 0.5
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
@@ -61,6 +66,7 @@ foreach {tree root} {pix u_pix_clock_mux.u_mux cfg u_cfg_clock_mux.u_mux led u_l
             set pin [[$iterm getMTerm] getName]
             if {[$master isBlock] || $pin in {CLK GATE_N} && ![string match *clkp* [$master getName]]} {
                 set sink [get_pins [$inst getName]/$pin]
+                set sink_tree([$inst getName]) $tree
                 set late [get_property $sink arrival_max_rise]
                 set early [get_property $sink arrival_min_rise]
                 lappend times [expr {($late + $early) / 2.0}]
@@ -88,14 +94,37 @@ foreach {tree root} {pix u_pix_clock_mux.u_mux cfg u_cfg_clock_mux.u_mux led u_l
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $tree $mean
     set skew [expr {$last - $first}]
-    set status [expr {$skew <= [dict get $skew_limit $tree] && $last <= $insertion_limit ? "PASS" : "FAIL"}]
+    set status [expr {$skew <= [dict get $skew_limit $tree] && $last <= $insertion_bound ? "PASS" : "FAIL"}]
     if {$status eq "FAIL"} {
         incr failures
     }
     puts [format "%s  %-5s %-3s %-3s sinks %4d  insertion %.3f to %.3f ns (mean %.3f)  skew %.3f ns (limit %.1f)  early %.3f late %.3f" \
         $status $mode $corner $tree [llength $times] $first $last $mean $skew [dict get $skew_limit $tree] $early_least $late_most]
-    puts "      earliest [lindex $names [lindex $order 0]], latest [lindex $names [lindex $order end]]"
+    puts "      earliest [lindex $names [lindex $order 0]], latest [lindex $names [lindex $order end]][expr {
+        $insertion_bound != $insertion_limit ? [format { (at most %.2f ns)} $insertion_bound] : {}}]"
     puts [format "      slowest edge %.3f ns at %s" $slew_most $slew_pin]
+}
+
+# the spare flip-flops of the change, each a sink of a tree
+if {[info exists ::env(USED_SPARE_FLOPS)]} {
+    set found {}
+    set missing {}
+    foreach name $::env(USED_SPARE_FLOPS) {
+        if {[info exists sink_tree($name)]} {
+            set sink [get_pins $name/CLK]
+            lappend found [format "%s on %s at %.3f ns" $name $sink_tree($name) \
+                [expr {([get_property $sink arrival_max_rise] + [get_property $sink arrival_min_rise]) / 2.0}]]
+        } else {
+            lappend missing $name
+        }
+    }
+    set status [expr {[llength $found] > 0 && [llength $missing] == 0 ? "PASS" : "FAIL"}]
+    if {$status eq "FAIL"} {
+        incr failures
+    }
+    puts [format "%s  %-5s %-3s used spare flip-flops: %s%s" $status $mode $corner \
+        [expr {[llength $found] ? [join $found {, }] : "none on a tree"}] \
+        [expr {[llength $missing] ? ", no sink of a tree: [join $missing {, }]" : ""}]]
 }
 
 # each clock gate's enable, timed against the gate's own clock pin at the constraints' period
