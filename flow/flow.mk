@@ -278,7 +278,7 @@ check-layout-cases: $(FINISH_STAMP)
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/scan_lockup_bypassed.sh $(abspath $(FINAL_DIR))/ldim.def $(FLOW_DIR)/cases
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" tests/cases/hold_buffers_over.sh $(abspath $(FINAL_DIR))/ldim.def $(FLOW_DIR)/cases
 	PNR_RUN="$(PNR_RUN)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" tests/cases/clock_leaf_weakened.sh \
-	    $(FINAL_DIR)/ldim.def $(SIGNOFF_PARASITICS)/tt_025C_1v80.spef $(FLOW_DIR)/cases
+	    $(FINAL_DIR)/ldim.def $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef $(FLOW_DIR)/cases
 
 # picture of the routed layout
 .PHONY: image
