@@ -1,0 +1,112 @@
+include = ["signoff/ldim.limits.toml", "signoff/ldim.power.toml", "signoff/eco/ldim.grade$grade.toml"]
+patience = 4
+
+# revision 0x02, the level hold made in metal alone on the released base; -D grade=90 signs the same
+# layout off as the 90 MHz grade
+[vars]
+grade = "75"
+
+[files]
+synth = "build/eco/synth/ldim.v"
+def = "build/eco/final/ldim.def"
+gds = "build/eco/final/ldim.gds"
+
+# the base's final DEF, as its own sign-off judged it. Any of met1 to met4 may be rewired, so no metal
+# layer is held.
+[frozen]
+start = "build/flow/final/ldim.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_g17_dfr0", "spare_g15_dfx0", "spare_g16_dfr0", "spare_g15_dfr0"]
+reason = "the four spare flip-flops that hold the new bit (CTRL, its holding, pending and active copies) become sinks of the clock trees, their clock pins moved from the tie to a leaf net"
+
+# the change's own goals: every cell of the base kept as it was, and only the nets that the change
+# names rerouted, with both tie nets of each spare group that it uses
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 33
+
+# the base's area goal, which the change cannot raise
+[[goal]]
+figure = "cell_area_um2"
+max = 353100
+
+# the layout's run-time copies, with the supply windows opened in met4 and antenna gate areas on the inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while the launching clock is low"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, chains and lockup latches are added in the layout"
+
+# shift mode: every functional port still reaches a scan flip-flop's data pin, so it is timed on scan_clk
+[[timing.port]]
+name = ["vin_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "led_ready", "scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["vout_*", "cfg_ack", "cfg_rdata*", "cfg_irq", "led_valid", "led_zone*", "led_level*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# functional mode: the chain ends are timed against pix_clk like the video ports beside them
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.macro_pin]]
+name = ["u_*_ram*.u_sram/addr0*", "u_*_ram*.u_sram/addr1*", "u_*_ram*.u_sram/wmask0*"]
+reason = "the SRAM views limit these pins to 40 ps, which no sky130 cell meets at ss; they are held to the SDC's 0.75 ns, and the flow aims at 0.15 ns with a buffer near each pin"
+
+# crossings between the three functional clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge", "u_level_fifo.write_pointer", "u_level_fifo.read_pointer"]
+reason = "the requests and acknowledges of the two four-phase handshakes and the FIFO's Gray pointers, each through a two-stage ldim_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.holding", "spare_g15_dfx0", "u_status_sync.status_holding", "u_status_sync.errors_holding", "u_level_fifo.entries"]
+reason = "held words, taken only after the synchronized request of their handshake, or for the FIFO the synchronized write pointer, shows them stable; spare_g15_dfx0 holds the hold bit beside the other fields"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "cfg_rst_n", "led_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through ldim_reset_sync in each domain that the reset clears"
