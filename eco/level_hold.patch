@@ -89,3 +89,360 @@
              level_start <= 1'b1;
              level_first <= !levels_valid;
              level_target <= streamer_holds_older ? newest_bank : !newest_bank;
+--- a/tb/ldim_model_pkg.sv
++++ b/tb/ldim_model_pkg.sv
+@@ -31,7 +31,8 @@
+   localparam bit [11:0] REG_ROW_CYCLES = 12'h00D;
+   localparam bit [11:0] CURVE_BASE = 12'h300;
+   localparam bit [11:0] COEF_BASE = 12'h400;
+-  localparam bit [31:0] ID_VALUE = 32'h4C44_4D01;
++  // revision 0x02 in the low byte, was 0x4C44_4D01
++  localparam bit [31:0] ID_VALUE = 32'h4C44_4D02;
+ 
+   localparam int ERROR_EARLY = 0;
+   localparam int ERROR_LATE = 1;
+@@ -40,6 +41,7 @@
+ 
+   typedef struct {
+     bit enable;
++    bit hold;
+     int blend;
+     int spatial_center;
+     int spatial_edge;
+@@ -65,7 +67,8 @@
+ 
+   function automatic word_t register_mask(bit [11:0] address);
+     case (address)
+-      REG_CTRL: return 32'h0000_0001;
++      // bit 1 is hold from revision 0x02 on, no longer an unused bit that reads 0
++      REG_CTRL: return 32'h0000_0003;
+       REG_STATUS: return 32'h0000_000F;
+       REG_IRQ_ENABLE: return 32'h0000_000F;
+       REG_BLEND: return 32'h0000_00FF;
+@@ -93,15 +96,16 @@
+   endfunction
+ 
+   function automatic bit settings_equal(settings_t a, settings_t b);
+-    return a.enable == b.enable && a.blend == b.blend && a.spatial_center == b.spatial_center && a.spatial_edge == b.spatial_edge
+-      && a.spatial_corner == b.spatial_corner && a.temporal == b.temporal && a.level_min == b.level_min
+-      && a.spread_shift == b.spread_shift && a.gain_max == b.gain_max && a.knee == b.knee
++    return a.enable == b.enable && a.hold == b.hold && a.blend == b.blend && a.spatial_center == b.spatial_center
++      && a.spatial_edge == b.spatial_edge && a.spatial_corner == b.spatial_corner && a.temporal == b.temporal
++      && a.level_min == b.level_min && a.spread_shift == b.spread_shift && a.gain_max == b.gain_max && a.knee == b.knee
+       && a.slope == b.slope;
+   endfunction
+ 
+   function automatic bit level_settings_equal(settings_t a, settings_t b);
+-    return a.enable == b.enable && a.blend == b.blend && a.spatial_center == b.spatial_center && a.spatial_edge == b.spatial_edge
+-      && a.spatial_corner == b.spatial_corner && a.temporal == b.temporal && a.level_min == b.level_min;
++    return a.enable == b.enable && a.hold == b.hold && a.blend == b.blend && a.spatial_center == b.spatial_center
++      && a.spatial_edge == b.spatial_edge && a.spatial_corner == b.spatial_corner && a.temporal == b.temporal
++      && a.level_min == b.level_min;
+   endfunction
+ 
+   // arithmetic
+@@ -292,6 +296,7 @@
+     bit enable_taken;
+     int level_runs;
+     int first_runs;
++    int held_frames;
+     int grids_built;
+ 
+     // grid and pixel path
+@@ -309,6 +314,7 @@
+       events = 0;
+       level_runs = 0;
+       first_runs = 0;
++      held_frames = 0;
+       edges_ambiguous = 0;
+       link_held = 0;
+       context_main = new();
+@@ -326,6 +332,7 @@
+     function settings_t settings_now();
+       settings_t s;
+       s.enable = registers[REG_CTRL][0];
++      s.hold = registers[REG_CTRL][1];
+       s.blend = registers[REG_BLEND][7:0];
+       s.spatial_center = registers[REG_SPATIAL][7:0];
+       s.spatial_edge = registers[REG_SPATIAL][15:8];
+@@ -525,7 +532,9 @@
+         return;
+       end
+ 
+-      if (good) level_run(s);
++      // a held good frame keeps the newest set, and the grid rows are rebuilt from it below
++      if (good && s.hold && levels_valid) held_frames++;
++      else if (good) level_run(s);
+ 
+       if (levels_valid) begin
+         build_grid(context_main, s);
+--- a/tb/ldim_tb.sv
++++ b/tb/ldim_tb.sv
+@@ -730,8 +730,8 @@
+     reg_write(REG_IRQ_ENABLE, 32'hF);
+   endtask
+ 
+-  task automatic enable(bit on);
+-    reg_write(REG_CTRL, {31'd0, on});
++  task automatic enable(bit on, bit hold = 1'b0);
++    reg_write(REG_CTRL, {30'd0, hold, on});
+   endtask
+ 
+   // driver link
+@@ -739,6 +739,7 @@
+   int ready_after = 0;
+   bit ready_random = 0;
+   longint words_received = 0;
++  longint link_offers = 0;
+   bit hold_pending = 0;
+   bit [9:0] held_zone = 0;
+   bit [11:0] held_level = 0;
+@@ -764,6 +765,7 @@
+         fail($sformatf("offered word changed before it was taken: zone %0d level %0d, then valid %b zone %0d level %0d",
+                        held_zone, held_level, led_valid, led_zone, led_level));
+       hold_pending = 0;
++      if (led_valid) link_offers++;
+       if (led_valid && led_ready) begin
+         string problem;
+         problem = model.receive(led_zone, led_level);
+@@ -902,8 +904,8 @@
+       fail($sformatf("output frames %0d, input frames %0d", output_frames, input_frames));
+     $display("output: %0d frames, %0d lines, %0d pixels, %0d compensated", output_frames, output_lines,
+              output_pixels, compensated_pixels);
+-    $display("link: %0d words in %0d sets, %0d skipped; model: %0d first runs, %0d filtered runs",
+-             words_received, model.sets.size(), model.skips, model.first_runs, model.level_runs);
++    $display("link: %0d words in %0d sets, %0d skipped; model: %0d first runs, %0d filtered runs, %0d held frames",
++             words_received, model.sets.size(), model.skips, model.first_runs, model.level_runs, model.held_frames);
+     if (loose_pixels > 0) $display("%0d pixels not compared in the frame of a table write", loose_pixels);
+     $display("gains: %0d above 1, %0d below 1, %0d at gain_max, %0d clipped", model.context_main.gains_above,
+              model.context_main.gains_below, model.context_main.gains_limited, model.context_main.pixels_clipped);
+@@ -1004,6 +1006,12 @@
+     check_state();
+     if (model.taken.gain_max != early_gain) fail("model: the write 30 cycles before the edge was not taken");
+ 
++    // Set 1 is filtered with temporal above 256, which the filter limits to 256, and set 2 with the
++    // setting before. Set 2 is the only run that reads its previous levels from bank 0, so it must
++    // depend on them.
++    wait_video(1, 500);
++    reg_write(REG_TEMPORAL, 32'h1FF);
++
+     // one write a cycle after the edge that ends frame 1
+     wait_video(1, 1079);
+     write_at_edge(REG_GAIN_MAX, 32'h1C00, 1'b1);
+@@ -1011,6 +1019,9 @@
+     check_state();
+     if (model.taken.gain_max != early_gain) fail("model: the write after the edge was taken");
+ 
++    wait_video(2, 500);
++    reg_write(REG_TEMPORAL, 32'h60);
++
+     wait_video(3, 10);
+     check_state();
+     if (model.skips != 1) fail($sformatf("model: %0d skipped sets, expected 1", model.skips));
+@@ -1031,15 +1042,19 @@
+     $display("FIGURE latency_cycles %0d", latency_measured);
+   endtask
+ 
+-  // line-length and frame-marker errors, with the link stalled across the early, duplicate and late edges
++  // line-length and frame-marker errors, with the link stalled across the early, duplicate and late edges.
++  // Then a frame that is late at its 1,081st line and ends there, and enable cleared with hold set.
+   task automatic run_frame_errors();
++    int good_frames;
+     ready_mode = READY_HIGH;
+     video_idle(64);
+     video_frame(0);
+     video_frame(1, 60, LEADING_BLANK, 5, 958, 15, 1030);
+     video_frame(2, 0, 23000);
+     video_frame(3, 3050, .short_first(1100), .short_last(1100 + 2 * (STATUS_TRIALS - 1)));
+-    video_frame(4, 40);
++    video_frame(4, 1081);
++    video_frame(5, 40);
++    video_frame(6, 40);
+     power_on();
+ 
+     // strong spatial weights and a small shift saturate the filter and the engine, the split curve
+@@ -1047,7 +1062,7 @@
+     load_tables(CURVE_SPLIT);
+     configure(.spatial(32'h0030_60C0), .temporal(32'h100), .spread(32'd10), .gain_max(32'hFFFF),
+               .clip(32'h00FF_0040));
+-    enable(1);
++    enable(1, 1);
+     wait_video(0, 1000);
+     ready_mode = READY_LOW;
+ 
+@@ -1102,17 +1117,40 @@
+     expect_link_idle("after the error frames");
+     if (model.sets.size() != 1) fail($sformatf("%0d level sets, expected 1", model.sets.size()));
+     if (words_received != ZONES) fail($sformatf("%0d words received, expected %0d", words_received, ZONES));
++    good_frames = model.good_frames;
++
++    // late at its 1,081st line, then a leading edge and no missing error
++    wait_video(5, 20);
++    check_status(4'b0010);
++    clear_status(4'b0010);
++    check_state();
++    if (model.good_frames != good_frames || model.level_runs != 0 || model.sets.size() != 1)
++      fail("model: a level update after the late frame");
++    if (!model.context_main.grid_valid) fail("model: no compensation after the late frame");
++
++    // enable cleared with hold set, then an early edge
++    enable(0, 1);
++    check_register(REG_CTRL);
++    wait_video(6, 20);
++    check_status(4'b0001);
++    clear_status(4'b0001);
++    check_state();
++    if (model.levels_valid || model.context_main.grid_valid) fail("model: levels or grid still valid after enable was cleared");
++    if (model.sets.size() != 1 || words_received != ZONES) fail("a level set after enable was cleared");
+   endtask
+ 
+-  // each domain's reset alone in mid-traffic. The link reset comes with the FIFO full, the register reset
+-  // with a request held across the release, and the pixel reset with the video running through it and
+-  // the link stalled on an offered word. Then a table write while the grid is computed, a link reset
+-  // released in the clock in which the level unit starts, and a late frame of 1,081 lines.
++  // each domain's reset alone in mid-traffic, all with hold set. The link reset comes with the FIFO full,
++  // the register reset with a request held across the release, and the pixel reset with the video running
++  // through it and the link stalled on an offered word. Then a table write while the grid is computed, two
++  // held frames, a link reset that sends the held set again, hold cleared, and a link reset released in the
++  // clock in which the level unit starts.
+   task automatic run_resets();
+     bit [31:0] value;
+     realtime acked;
+     int ack_edge;
+     int good_frames;
++    longint offers;
++    longint words;
+     address_list_t addresses;
+     ready_mode = READY_UNTIL;
+     ready_after = 100;
+@@ -1121,12 +1159,13 @@
+     video_frame(1, 160);
+     video_frame(2);
+     video_frame(3);
+-    video_frame(4, 1081);
+-    video_frame(5, 40);
++    video_frame(4);
++    video_frame(5);
++    video_frame(6, 40);
+     power_on();
+     load_tables();
+     configure(.blend(32'h60), .spread(32'd11));
+-    enable(1);
++    enable(1, 1);
+ 
+     // driver link, stalled again after 300 words of the resent set
+     wait_video(1, 20);
+@@ -1164,23 +1203,27 @@
+     for (int a = 0; a < 1792; a += 61) check_register(CURVE_BASE + 12'(a));
+     check_status(0);
+ 
+-    // the register reset cleared enable, so set it again with other settings before the pixel resets,
+-    // which must not bring back the reset values. The tables stay, because the engine still runs.
+-    configure(.blend(32'hFF), .temporal(32'h1FF), .level_min(32'h400), .spread(32'd13),
++    // the register reset cleared enable and hold, so set them again with other settings before the pixel
++    // resets, which must not bring back the reset values. The tables stay, because the engine still runs.
++    // Temporal stays below 256, so that the set after the hold shows its previous levels.
++    configure(.blend(32'hFF), .spatial(32'h0010_1E4C), .temporal(32'h0C0), .level_min(32'h400), .spread(32'd13),
+               .gain_max(32'h1800), .clip(32'h0080_0380));
+-    enable(1);
++    enable(1, 1);
+     if (video_frame_index != 1 || video_line >= 100) fail("the settings were not written again before line 100");
+ 
+-    // pixel domain, once long and once for two clocks in mid-line, shorter than the pixel pipeline
++    // pixel domain, once long and once for two clocks in mid-line, shorter than the pixel pipeline,
++    // each followed at once by a register read
+     wait_video(1, 100);
+     pixel_reset(37);
+     ready_mode = READY_HIGH;
++    check_register(REG_CTRL);
+     wait_video(1, 110);
+     check_state();
+     check_status(0);
+     wait_video(1, 112);
+     while (!(phase == PHASE_ACTIVE && phase_count > 100 && phase_count < 800)) @(negedge pix_clk);
+     pixel_reset(2);
++    check_register(REG_CTRL);
+     wait_video(1, 120);
+     check_state();
+     check_status(0);
+@@ -1202,28 +1245,44 @@
+     wait_video(3, 1000);
+     expect_link_idle("before the link reset");
+ 
++    // frames 3 and 4 good and held, with no level run and nothing offered on the link
++    offers = link_offers;
++    words = words_received;
++    good_frames = model.good_frames;
++    wait_video(4, 20);
++    check_state();
++    check_status(0);
++    wait_video(5, 20);
++    check_state();
++    check_status(0);
++    if (link_offers != offers) fail($sformatf("%0d link cycles with a word offered over the held frames", link_offers - offers));
++    if (model.held_frames != 2) fail($sformatf("model: %0d held frames, expected 2", model.held_frames));
++    if (model.level_runs != 0 || model.sets.size() != 2) fail("model: a level run in a held frame");
++    if (model.good_frames != good_frames + 2) fail("model: the held frames were not counted as good");
++
++    // link reset while held, after which the held set is sent again from zone 0
++    link_reset(5, 1'b1);
++    wait_video(5, 40);
++    expect_link_idle("after the link reset with hold set");
++    if (words_received != words + ZONES)
++      fail($sformatf("%0d words after the link reset with hold set, expected %0d", words_received - words, ZONES));
++
++    // hold cleared, so the next set is filtered against the held one
++    enable(1, 0);
++    check_register(REG_CTRL);
++
+     // link held across the leading edge and released as the level unit starts, so the set it held
+     // is superseded by the new one
+-    wait_video(3, 1070);
++    wait_video(5, 1070);
+     link_hold();
+-    link_release_at_level_start(4);
+-    wait_video(4, 30);
++    link_release_at_level_start(6);
++    wait_video(6, 30);
+     check_state();
+     check_status(0);
+     expect_link_idle("after the release at the level start");
+     if (model.skips != 1) fail($sformatf("model: %0d skipped sets, expected 1", model.skips));
+     if (model.level_runs != 1) fail($sformatf("model: %0d filtered level runs, expected 1", model.level_runs));
+-    if (words_received != 400 + 2 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 2 * ZONES));
+-    good_frames = model.good_frames;
+-
+-    // late at its 1,081st line, then a leading edge and no missing error
+-    wait_video(5, 20);
+-    check_status(4'b0010);
+-    clear_status(4'b0010);
+-    check_state();
+-    if (model.good_frames != good_frames || model.level_runs != 1 || model.sets.size() != 3)
+-      fail("model: a level update after the late frame");
+-    if (!model.context_main.grid_valid) fail("model: no compensation after the late frame");
++    if (words_received != 400 + 3 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 3 * ZONES));
+   endtask
+ 
+   // every register and table word, back-to-back transfers, write-one-to-clear
+@@ -1231,6 +1290,7 @@
+     int table_errors;
+     address_list_t addresses;
+     bit [31:0] patterns[$];
++    bit [31:0] controls[$];
+     bit [31:0] table_data[1792];
+     bit [31:0] value;
+     addresses = register_span(REG_ID, 12'h00F);
+@@ -1246,6 +1306,13 @@
+     end
+     reg_write(REG_CTRL, 0);
+ 
++    // enable and hold alone and together
++    controls = {32'h1, 32'h2, 32'h3, 32'h0};
++    foreach (controls[i]) begin
++      reg_write(REG_CTRL, controls[i]);
++      check_register(REG_CTRL);
++    end
++
+     // every table word, written and read back with the request held high
+     for (int i = 0; i < 1792; i++) begin
+       table_data[i] = $urandom;
