@@ -50,10 +50,10 @@ $(ECO_LAYOUT_STAMP): $(FINISH_STAMP)
 	    (tail -20 $(ECO_LAYOUT_DIR)/edit.log; false)
 	grep -E "^spare|touched" $(ECO_LAYOUT_DIR)/edit.log
 	$(ECO_LAYOUT_ENV) DEF=$(ECO_LAYOUT_DIR)/edited.def NETS=$(ECO_LAYOUT_DIR)/touched_nets.txt \
-	    $(PNR_RUN) eco/route_touched.tcl > $(ECO_LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/route.log; false)
-	grep -E "nets held|ANT-000[12]|DRT-9951" $(ECO_LAYOUT_DIR)/route.log
-	grep -q "ANT-0002\] Found 0 net violations" $(ECO_LAYOUT_DIR)/route.log || (echo "antenna violations on the routed nets"; false)
-	grep -q "ANT-0001\] Found 0 pin violations" $(ECO_LAYOUT_DIR)/route.log || (echo "antenna violations on the routed nets"; false)
+	    SPARES=$(ECO_LAYOUT_DIR)/spares_used.txt $(PNR_RUN) eco/route_touched.tcl > $(ECO_LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/route.log; false)
+	grep -E "nets held|ANT-000[12]|DRT-9951|^antenna:" $(ECO_LAYOUT_DIR)/route.log
+	grep "ANT-0002" $(ECO_LAYOUT_DIR)/route.log | tail -n 1 | grep -q "Found 0 net violations" || (echo "antenna violations on the routed nets"; false)
+	grep "ANT-0001" $(ECO_LAYOUT_DIR)/route.log | tail -n 1 | grep -q "Found 0 pin violations" || (echo "antenna violations on the routed nets"; false)
 	test ! -s $(ECO_LAYOUT_DIR)/route_drc.rpt || (echo "the router left violations"; head $(ECO_LAYOUT_DIR)/route_drc.rpt; false)
 	python3 eco/splice_nets.py $(FINAL_DIR)/ldim.def $(ECO_LAYOUT_DIR)/routed.def $(ECO_LAYOUT_DIR)/touched_nets.txt \
 	    $(ECO_LAYOUT_DIR)/ldim.def
@@ -145,3 +145,8 @@ eco-check-handoff:
 eco-image: $(ECO_FINISH_STAMP)
 	$(PYTHON_EXE) eco/change_image.py $(ECO_FINAL_DIR)/ldim.def $(ECO_LAYOUT_DIR)/spares_used.txt \
 	    $(ECO_LAYOUT_DIR)/touched_nets.txt runs/change.png $(CELL_LEF) $(MACRO_LEFS)
+
+# the change's final netlist against the patched RTL, by the equivalence checker, in functional mode
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FINISH_STAMP) $(ECO_SYNTH_STAMP)
+	$(EQUIV_SCRIPT) $(ECO_DIR)/equiv $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/stages $(ECO_RTL_FILES)
