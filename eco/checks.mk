@@ -5,7 +5,7 @@ ECO_DEF ?= $(ECO_FINAL_DIR)/ldim.def
 ECO_GDS ?= $(ECO_FINAL_DIR)/ldim.gds
 ECO_SIGNOFF_PARASITICS ?= $(BUILD)/signoff-eco/parasitics
 # the four spare flip-flops that hold the hold bit (eco/level_hold.tcl), as the change's [frozen] table lists them
-ECO_FLOPS ?= spare_g17_dfr0 spare_g15_dfx0 spare_g16_dfr0 spare_g15_dfr0
+ECO_FLOPS ?= spare_g17_dfr0 spare_g16_dfx0 spare_g16_dfr0 spare_g15_dfr0
 ECO_CHECK_DIR ?= $(BUILD)/eco-checks
 ECO_CASES_DIR ?= $(ECO_CHECK_DIR)/cases
 ECO_XOR_THREADS ?= 4

@@ -125,54 +125,80 @@ set enable_active {u_config_sync.config_active[92]$_DFFE_PP0P_}
 # holding copy to the pending copy keeps hold without a delay cell only if the holding copy's leaf is no
 # earlier than the pending copy's. The nearest leaf of each meets that.
 
+# Each reset pin takes its domain's synchronized reset from the buffer of the reset tree nearest its group
+# (net7695 of cfg_clk's, net7674 and net7545 of pix_clk's), since a stub of 170 um on the buffer that resets
+# the neighbouring bits gave 0.94 ns of slew at ss.
+
 # CTRL bit 1, beside CTRL bit 0. The scan multiplexer is the write enable: _20349_ is low in the cycle that
-# writes CTRL, and _01024_ is cfg_wdata[1] behind its input buffer.
+# writes CTRL. The data is cfg_wdata[1] inverted again by a spare inverter from _01025_, an inv_2 of its
+# input buffer tree beside group 17, since the inv_1 nearer CTRL bit 0 (_01024_) gave 0.84 ns of slew at
+# ss with the stub to the spare, and a buf_4 farther off (net10481) left a short at its pin.
 set ctrl [spare dfr0 $enable_register]
 set hold_ctrl [new_net hold_ctrl]
 wire $ctrl Q $hold_ctrl
 wire $ctrl SCD $hold_ctrl
 wire $ctrl SCE [net _20349_]
-wire $ctrl D [net _01024_]
-wire $ctrl RESET_B [pin_net $enable_register RESET_B]
+set write_data [spare inv1 $ctrl]
+set hold_write_data [new_net hold_write_data]
+wire $write_data A [net _01025_]
+wire $write_data Y $hold_write_data
+wire $ctrl D $hold_write_data
+wire $ctrl RESET_B [net net7695]
 wire $ctrl CLK [net clknet_leaf_20__00513_]
 
-# holding copy, loaded with the other fields where the request rises (the DE net of the enable's copy)
-set holding [spare dfx0 $enable_holding]
-set hold_holding [new_net hold_holding]
-wire $holding Q $hold_holding
-wire $holding D $hold_holding
-wire $holding SCD $hold_ctrl
-wire $holding SCE [pin_net $enable_holding DE]
-wire $holding CLK [net clknet_leaf_12__00513_]
+# the flip-flop's Q cannot drive the wire to the holding copy and the read path (143 fF at ss against
+# 115 fF), so the group's buffer takes them
+set ctrl_buffer [spare buf0 $ctrl]
+set hold_ctrl_out [new_net hold_ctrl_out]
+wire $ctrl_buffer A $hold_ctrl
+wire $ctrl_buffer X $hold_ctrl_out
 
 # pending copy, through a spare mux on the same select as the other fields, so that the crossing keeps
-# its qualifier
+# its qualifier. The holding copy stands in the same group, because a flip-flop's Q cannot drive the
+# 290 um between groups 15 and 16 (1.41 ns of slew at ss), and the group's buffer drives the pending copy
+# to the active copy.
 set pending [spare dfr0 $enable_pending]
 set pending_mux [spare mux0 $pending]
+set pending_buffer [spare buf0 $pending]
 set hold_pending [new_net hold_pending]
+set hold_pending_out [new_net hold_pending_out]
 set hold_pending_next [new_net hold_pending_next]
 set pending_load [[[pin_net $enable_pending D] getFirstOutput] getInst]
 if {[[$pending_load getMaster] getName] ne "sky130_fd_sc_hd__mux2_1"} {
     error "the pending copy of the enable is not loaded through a mux"
 }
-set pending_select [[$pending_load findITerm S] getNet]
+# the select comes from the inv_2 of its buffer tree nearest group 16 (net3980), since the inv_1 that drives
+# the enable's mux gave 0.90 ns of slew at ss with the stub to the spare
+set pending_select [net net3980]
+
+# holding copy, loaded with the other fields where the request rises (the DE net of the enable's copy)
+set holding [spare dfx0 $pending]
+set hold_holding [new_net hold_holding]
+wire $holding Q $hold_holding
+wire $holding D $hold_holding
+wire $holding SCD $hold_ctrl_out
+wire $holding SCE [pin_net $enable_holding DE]
+wire $holding CLK [net clknet_leaf_5__00513_]
+
 wire $pending_mux A0 $hold_holding
 wire $pending_mux A1 $hold_pending
 wire $pending_mux S $pending_select
 wire $pending_mux X $hold_pending_next
 wire $pending D $hold_pending_next
 wire $pending Q $hold_pending
-wire $pending RESET_B [pin_net $enable_pending RESET_B]
+wire $pending RESET_B [net net7674]
 wire $pending CLK [net clknet_leaf_192__00522_]
+wire $pending_buffer A $hold_pending
+wire $pending_buffer X $hold_pending_out
 
 # active copy, taken at the frame start: _00612_ is the capture strobe, high in the cycle that takes it
 set active [spare dfr0 $enable_active]
 set hold_active [new_net hold_active]
 wire $active Q $hold_active
 wire $active D $hold_active
-wire $active SCD $hold_pending
+wire $active SCD $hold_pending_out
 wire $active SCE [net _00612_]
-wire $active RESET_B [pin_net $enable_active RESET_B]
+wire $active RESET_B [net net7545]
 wire $active CLK [net clknet_leaf_133__00522_]
 
 # the sequencer's decision: _28668_ starts a level run on enable and a good last frame, and now takes the
@@ -195,19 +221,36 @@ wire _22639_ A $hold_frame_bad
 
 # read data bit 1, where the read multiplexer joins its terms, beside the decode: _20841_ (a41oi) takes the
 # inverted terms of the registers on its A pins and the read strobe on B1. ID (address 0, _00714_) now reads 1
-# there, and CTRL (address 1, _00713_) reads hold, so their inverted term is ANDed into pin A4. Joining here
-# sends the bit to its register over the wire that the base already buffers.
+# there, and CTRL (address 1) reads hold, so their inverted term is ANDed into pin A4. Joining here sends the
+# bit to its register over the wire that the base already buffers. Address 1 is taken as _00677_ and net1114,
+# the inputs of its own decode gate, whose nor2b_1 output cannot drive one more wire (1.41 ns of slew at ss).
 set read_gate_high _20841_
-set read_term [spare aoi0 $read_gate_high]
+set read_ctrl [spare and0 rebuffer1114]
+set read_term [spare aoi0 _20743_]
 set read_join [spare and0 $read_gate_high]
+set hold_read_ctrl [new_net hold_read_ctrl]
 set hold_read_n [new_net hold_read_n]
 set hold_read_term [new_net hold_read_term]
-wire $read_term A1 [net _00713_]
-wire $read_term A2 $hold_ctrl
+wire $read_ctrl A [net net1114]
+wire $read_ctrl B $hold_ctrl_out
+wire $read_ctrl X $hold_read_ctrl
+wire $read_term A1 [net _00677_]
+wire $read_term A2 $hold_read_ctrl
 wire $read_term B1 [net _00714_]
 wire $read_term Y $hold_read_n
+
+# the a21oi_2 cannot drive the 150 um to group 16 (1.17 ns of slew at ss), so an inverter pair carries the
+# term across, one inverter in each group
+set read_send [spare inv0 $read_term]
+set read_receive [spare inv0 $read_join]
+set hold_read [new_net hold_read]
+set hold_read_n_local [new_net hold_read_n_local]
+wire $read_send A $hold_read_n
+wire $read_send Y $hold_read
+wire $read_receive A $hold_read
+wire $read_receive Y $hold_read_n_local
 wire $read_join A [pin_net $read_gate_high A4]
-wire $read_join B $hold_read_n
+wire $read_join B $hold_read_n_local
 wire $read_join X $hold_read_term
 wire $read_gate_high A4 $hold_read_term
 

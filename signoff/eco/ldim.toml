@@ -16,7 +16,7 @@ gds = "build/eco/final/ldim.gds"
 [frozen]
 start = "build/flow/final/ldim.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_g17_dfr0", "spare_g15_dfx0", "spare_g16_dfr0", "spare_g15_dfr0"]
+except = ["spare_g17_dfr0", "spare_g16_dfx0", "spare_g16_dfr0", "spare_g15_dfr0"]
 reason = "the four spare flip-flops that hold the new bit (CTRL, its holding, pending and active copies) become sinks of the clock trees, their clock pins moved from the tie to a leaf net"
 
 # the change's own goals: every cell of the base kept as it was, and only the nets that the change
@@ -39,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 33
+max = 40
 
 # the base's area goal, which the change cannot raise
 [[goal]]
@@ -102,8 +102,8 @@ reason = "the requests and acknowledges of the two four-phase handshakes and the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.holding", "spare_g15_dfx0", "u_status_sync.status_holding", "u_status_sync.errors_holding", "u_level_fifo.entries"]
-reason = "held words, taken only after the synchronized request of their handshake, or for the FIFO the synchronized write pointer, shows them stable; spare_g15_dfx0 holds the hold bit beside the other fields"
+from = ["u_config_sync.holding", "spare_g16_dfx0", "u_status_sync.status_holding", "u_status_sync.errors_holding", "u_level_fifo.entries"]
+reason = "held words, taken only after the synchronized request of their handshake, or for the FIFO the synchronized write pointer, shows them stable; spare_g16_dfx0 holds the hold bit beside the other fields"
 
 [[crossing]]
 scheme = "reset"
