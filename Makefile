@@ -123,19 +123,23 @@ check-handoff-case:
 bench-meetings-case:
 	BENCH_BUILD="$(BENCH_BUILD_RUN)" tests/cases/bench_meetings_missed.sh $(BUILD)
 
-# the level rebuilt from clean layout folders to GDS, the layout's own checks, the whole sign-off of each
-# grade on that one layout, the clock report on the sign-off's extraction, and the hand-off views, read back.
-# Every step runs whatever an earlier one gave, and the target fails if any of them failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, the record of the main figures, for a commit. The two
-# sign-offs run side by side, each on SIGNOFF_JOBS cores, except when they record, because both write
-# that file.
-SIGNOFF_JOBS ?= 7
+# the level rebuilt from clean layout folders to GDS, revision 0x02 made on it, the layout's own checks of
+# both, the whole sign-off of each grade of the base and of the change, the clock reports on the sign-offs'
+# extraction, and the hand-off views of both revisions, read back. Every step runs whatever an earlier one
+# gave, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv, the
+# record of the main figures, for a commit. The four sign-offs run side by side, each on SIGNOFF_JOBS cores,
+# except when they record, because each writes that file.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUNS = signoff/ldim.toml::signoff signoff/ldim.toml:90:signoff-90 \
+    signoff/eco/ldim.toml::signoff-eco signoff/eco/ldim.toml:90:signoff-eco-90
 
 signoff:
 	rm -rf $(MACRO_DIR) $(SYNTH_DIR)/stamp.* $(SYNTH_DIR)/stages $(FINAL_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs \
 	    $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/cts.* \
-	    $(FLOW_DIR)/grt.* $(FLOW_DIR)/route.* $(FLOW_DIR)/eco.* $(BUILD)/signoff $(BUILD)/signoff-90
+	    $(FLOW_DIR)/grt.* $(FLOW_DIR)/route.* $(FLOW_DIR)/eco.* $(ECO_DIR) $(BUILD)/signoff $(BUILD)/signoff-90 \
+	    $(BUILD)/signoff-eco $(BUILD)/signoff-eco-90
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-synth eco-finish
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
@@ -144,17 +148,25 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
-	signoff run signoff/ldim.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
-	    > $(BUILD)/signoff.log 2>&1 & released=$$!; \
-	case "$(SIGNOFF_ARGS)" in *--record*) wait $$released || status=1; released="";; esac; \
-	signoff run signoff/ldim.toml -D grade=90 -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-90 $(SIGNOFF_ARGS) \
-	    > $(BUILD)/signoff-90.log 2>&1 & grade=$$!; \
-	test -z "$$released" || wait $$released || status=1; \
-	wait $$grade || status=1; \
-	tail -n 3 $(BUILD)/signoff.log $(BUILD)/signoff-90.log; \
+	$(MAKE) --no-print-directory eco-compare || status=1; \
+	$(MAKE) --no-print-directory eco-check-scan || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco-xor || status=1; \
+	pids=""; \
+	for run in $(SIGNOFF_RUNS); do \
+	    config=$${run%%:*}; rest=$${run#*:}; grade=$${rest%%:*}; out=$${rest#*:}; \
+	    signoff run $$config $${grade:+-D grade=$$grade} -j $(SIGNOFF_JOBS) --out $(BUILD)/$$out $(SIGNOFF_ARGS) \
+	        > $(BUILD)/$$out.log 2>&1 & pid=$$!; \
+	    case "$(SIGNOFF_ARGS)" in *--record*) wait $$pid || status=1;; *) pids="$$pids $$pid";; esac; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(SIGNOFF_RUNS); do tail -n 3 $(BUILD)/$${run##*:}.log; done; \
 	$(MAKE) --no-print-directory report-clocks || status=1; \
+	$(MAKE) --no-print-directory eco-report-clocks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(MAKE) --no-print-directory eco-check-handoff || status=1; \
 	exit $$status
 
 # feed points of the IR-drop analysis, from the final DEF; the result is committed
