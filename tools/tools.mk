@@ -34,3 +34,9 @@ SRAM_SIM_RUN = $(SIM_EXE) sim --threads 2 --timescale 1ns/1ps --top sram_compare
 
 # build of the testbench as the sign-off builds it, for the bench's failing cases
 BENCH_BUILD_RUN = $(SIM_EXE) verilate
+
+# the metal-only change's route: held nets, the router's own count and each antenna check
+ECO_ROUTE_SUMMARY = grep -E "nets held|ANT-000[12]|DRT-9951|^antenna:"
+# exit 0 only if the last antenna check in the log found no violation
+ECO_ANTENNA_CLEAN = sh -c 'grep "ANT-0002" "$$1" | tail -n 1 | grep -q "Found 0 net violations" && \
+    grep "ANT-0001" "$$1" | tail -n 1 | grep -q "Found 0 pin violations"' --
