@@ -51,9 +51,8 @@ $(ECO_LAYOUT_STAMP): $(FINISH_STAMP)
 	grep -E "^spare|touched" $(ECO_LAYOUT_DIR)/edit.log
 	$(ECO_LAYOUT_ENV) DEF=$(ECO_LAYOUT_DIR)/edited.def NETS=$(ECO_LAYOUT_DIR)/touched_nets.txt \
 	    SPARES=$(ECO_LAYOUT_DIR)/spares_used.txt $(PNR_RUN) eco/route_touched.tcl > $(ECO_LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/route.log; false)
-	grep -E "nets held|ANT-000[12]|DRT-9951|^antenna:" $(ECO_LAYOUT_DIR)/route.log
-	grep "ANT-0002" $(ECO_LAYOUT_DIR)/route.log | tail -n 1 | grep -q "Found 0 net violations" || (echo "antenna violations on the routed nets"; false)
-	grep "ANT-0001" $(ECO_LAYOUT_DIR)/route.log | tail -n 1 | grep -q "Found 0 pin violations" || (echo "antenna violations on the routed nets"; false)
+	$(ECO_ROUTE_SUMMARY) $(ECO_LAYOUT_DIR)/route.log
+	$(ECO_ANTENNA_CLEAN) $(ECO_LAYOUT_DIR)/route.log || (echo "antenna violations on the routed nets"; false)
 	test ! -s $(ECO_LAYOUT_DIR)/route_drc.rpt || (echo "the router left violations"; head $(ECO_LAYOUT_DIR)/route_drc.rpt; false)
 	python3 eco/splice_nets.py $(FINAL_DIR)/ldim.def $(ECO_LAYOUT_DIR)/routed.def $(ECO_LAYOUT_DIR)/touched_nets.txt \
 	    $(ECO_LAYOUT_DIR)/ldim.def

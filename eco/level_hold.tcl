@@ -102,7 +102,7 @@ proc new_net {name} {
     return $created
 }
 
-# the spares' nets and pins are dont_touch in the base, which the edits must clear first (ODB-0372)
+# the spares' nets and pins are dont_touch in the base, which the edits must clear first
 foreach inst [$block getInsts] {
     if {[string match spare_g* [$inst getName]]} {
         $inst setDoNotTouch 0
