@@ -149,3 +149,14 @@ eco-image: $(ECO_FINISH_STAMP)
 .PHONY: eco-equiv
 eco-equiv: $(ECO_FINISH_STAMP) $(ECO_SYNTH_STAMP)
 	$(EQUIV_SCRIPT) $(ECO_DIR)/equiv $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/stages $(ECO_RTL_FILES)
+
+# the scan shift on the change's routed netlist, and the four-state reset simulation on the patched RTL and
+# that netlist, as on the base's
+.PHONY: eco-scan-sim eco-reset-sim
+eco-scan-sim: $(ECO_FINISH_STAMP)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DEF=$(ECO_FINAL_DIR)/ldim.def \
+	    SCAN_DIR=$(ECO_DIR)/scan-sim
+
+eco-reset-sim: $(ECO_FINISH_STAMP) $(ECO_SOURCE_STAMP)
+	$(MAKE) --no-print-directory reset-sim RESET_DESIGN="$(ECO_RTL_FILES)" RESET_DIR=$(ECO_DIR)/reset
+	$(MAKE) --no-print-directory reset-sim RESET_DESIGN=$(ECO_RESULTS)/6_final.v RESET_DIR=$(ECO_DIR)/reset-netlist
