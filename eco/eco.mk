@@ -62,7 +62,8 @@ $(ECO_LAYOUT_STAMP): $(FINISH_STAMP)
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_DIR)/results/sky130hd/ldim/$(ECO_VARIANT)
 ECO_FINAL_DIR = $(ECO_DIR)/final
-ECO_FINISH_STAMP = $(ECO_FINAL_DIR)/stamp.$(ECO_LAYOUT_KEY)
+ECO_FINISH_KEY := $(call content_key,eco/read_layout.tcl eco/gds_fixed_time.py flow/gds_pins.py $(ECO_LAYOUT_STAMP))
+ECO_FINISH_STAMP = $(ECO_FINAL_DIR)/stamp.$(ECO_FINISH_KEY)
 
 .PHONY: eco-finish
 eco-finish: $(ECO_FINISH_STAMP)
@@ -77,7 +78,9 @@ $(ECO_FINISH_STAMP): $(ECO_LAYOUT_STAMP)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	mkdir -p $(ECO_FINAL_DIR)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/ldim.def
-	python3 flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/ldim.gds
+	python3 flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/pins.gds
+	$(PYTHON_EXE) eco/gds_fixed_time.py $(ECO_FINAL_DIR)/pins.gds $(ECO_FINAL_DIR)/ldim.gds
+	rm $(ECO_FINAL_DIR)/pins.gds
 	touch $@
 
 # the patched netlist timed before routing: the base sign-off's extraction of each corner for the nets
