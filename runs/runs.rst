@@ -262,3 +262,21 @@ this file give the cause and fix of each.
      - 0
      - 351,704
      - ``24_release_1_3``
+   * - revision 0x02, trial (1eccf82): the level hold mapped onto spares of groups 15 to 17, the touched nets routed with every other net held, seven routed trials of the electrical check
+     - routed change, ``--only`` sign-off groups: every trial's weak driver mended; timing of the edited netlist before routing at every corner in both modes
+     - +2.555 through the change (90 MHz, estimate)
+     - 0
+     - +0.186 through the change (estimate)
+     - 
+     - 0
+     - 351,704
+     - ``25_eco_trial``
+   * - revision 0x02, closure (1eccf82): 15 spares, 40 nets rerouted, no cell of the base changed
+     - GDS, whole sign-off of both grades with ``--record``: SIGNOFF OPEN, 29 passed, ``equiv`` open (``tool:`` row); own checks passed
+     - +2.454 (75 MHz), +0.232 (90 MHz)
+     - 0
+     - +0.118
+     - 
+     - 0
+     - 351,704
+     - ``26_eco_closure``
