@@ -247,7 +247,9 @@ column. The run names are those of ``design.json`` and
        (``ldim-eco`` and ``ldim-eco-90``), with ``cells_moved`` and
        ``cells_removed`` 0 and no metal layer held.
 
-       .. figure-from-trial
+       In run ``26_eco_closure`` every ``frozen`` item passed at both grades:
+       0 cells added, removed, moved or resized, and 40 nets rerouted
+       against the bound of 40.
    * - S2
      - A start named as the base's routed database cannot be read by the
        sign-off, which cannot read the layout tool's database, and the
@@ -262,7 +264,8 @@ column. The run names are those of ``design.json`` and
        byte from a clean checkout (run ``24_release_1_3``, and again in
        release 1.4).
 
-       .. figure-from-trial
+       The clean-checkout rebuild of release 1.4 gave the base's final DEF
+       the SHA-256 of release 1.3 (run ``27_release_1_4``).
    * - S3
      - A spare buffer driving a side-face SRAM address pin in a 40 um gap needs
        161 to 205 um of wire up the gap; on met4 that is a gate-area ratio of
@@ -278,7 +281,10 @@ column. The run names are those of ``design.json`` and
        (every group holds its diode). The ``antenna`` and ``frozen`` checks
        of release 1.4's change at both grades.
 
-       .. figure-from-trial
+       The change's route needed no diode in the end; one routed trial had
+       an antenna miss on a wire to group 15 and mended it with group 15's
+       own diode (run ``25_eco_trial``). ``antenna`` passed at both grades
+       (run ``26_eco_closure``).
    * - S4
      - Marking every spare dont_touch stops the tree builder at the spare
        flip-flops (ODB-0370).
@@ -328,11 +334,12 @@ column. The run names are those of ``design.json`` and
        scripts stay as released; a later functional change is a patch in
        ``eco/`` with its own sign-off configuration.
      - Release 1.4's rebuild of the base byte for byte from a clean
-       checkout, with the base's two sign-offs and the change's two passing
-       at the same commit. Release 1.3's own rebuild is in run
-       ``24_release_1_3``.
+       checkout, with the base's two sign-offs run again at the same commit.
+       Release 1.3's own rebuild is in run ``24_release_1_3``.
 
-       .. figure-from-trial
+       Release 1.4 changes neither ``rtl/`` nor ``tb/``; its clean-checkout
+       run rebuilt the base byte for byte and signed the base off again, and
+       the change's ``equiv`` stays open (run ``27_release_1_4``).
 
 Level hold
 ----------
@@ -370,7 +377,10 @@ below changed the specification.
      - The change's timing before the first route, and the ``slack`` check
        (hold and removal) of ``ldim-eco`` and ``ldim-eco-90``.
 
-       .. figure-from-trial
+       Before routing, the worst hold through a new cell was 0.186 ns at ff
+       and the crossing from the holding copy to the pending copy held by
+       0.193 ns in shift mode, with no delay cell (run ``25_eco_trial``).
+       ``slack`` passed at both grades (run ``26_eco_closure``).
    * - E2
      - The sign-off finds the locked limits by the configuration's file or
        run name. A configuration ``ldim-eco`` in a file ``ldim_eco.toml``

@@ -1233,6 +1233,106 @@ and may rewire any of met1 to met4. The groups' boxes in the final layout:
 
 .. end generated spares
 
+Revision 0x02
+-------------
+
+Release 1.4 delivers revision 0x02 of the block, made in metal alone on the
+base layers of release 1.3. At the ports it differs from revision 0x01 in two
+registers only: CTRL bit 1 (``hold``) and the ID, which reads 0x4C44_4D02
+(*Cleobury-LDIM interface*, sections "Register map" and "Level hold"). The
+pins, the outline, the abstract's pins and the supply are those of revision
+0x01 in both grades, and the timing models have the same arcs, with values
+taken from the change's own layout. ``make eco-handoff`` writes
+the same set of views as ``make handoff`` from the change's layout into
+``build/eco/handoff``, and ``make eco-check-handoff`` reads them back in the
+same way.
+
+The change uses 15 spare cells of groups 15, 16 and 17, in the channel under
+the level SRAMs, and reroutes 40 nets there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function in revision 0x02
+   * - ``spare_g17_dfr0``
+     - CTRL bit 1, reset by ``cfg_rst_n``
+   * - ``spare_g17_inv1``, ``spare_g17_buf0``
+     - its write data, and the buffer that drives it to the holding copy and
+       the read path
+   * - ``spare_g16_dfx0``
+     - holding copy of ``hold`` on ``cfg_clk``
+   * - ``spare_g16_dfr0``, ``spare_g16_mux0``, ``spare_g16_buf0``
+     - pending copy on ``pix_clk``, its load, and the buffer towards the
+       active copy
+   * - ``spare_g15_dfr0``
+     - active copy, taken at the vertical sync
+   * - ``spare_g15_aoi0``, ``spare_g15_inv0``
+     - the sequencer's decision in the blanking
+   * - ``spare_g17_and0``, ``spare_g17_aoi0``, ``spare_g17_inv0``,
+       ``spare_g16_inv0``, ``spare_g16_and0``
+     - read data bit 1 of ID and CTRL
+
+Read data bit 0 moved one pin (``_20781_/C1``) to the low tie net of group 16.
+The four flip-flops are clocked from leaf nets of their domains' trees and are
+on no scan chain, so the tester cannot reach their faults (Cleobury-LDIM
+plan, section "Revision 0x02: level hold"). Group 16's tie cell now also
+ties that pin of the read multiplexer, so the floorplan check counts it as
+used: 686 spare cells, 74 of them flip-flops, remain. In groups 15, 16 and 17 the unused cells stay tied, but
+their tie nets were rerouted by this change.
+
+A layer-by-layer XOR of the two GDS files (``make eco-xor``) finds these
+layers different, all between the contact to met1 and met4, so only the
+interconnect masks and their vias are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layer
+     - Layer
+     - Area differing (um2)
+   * - 67/44
+     - mcon
+     - 2.7
+   * - 68/20
+     - met1
+     - 276.1
+   * - 68/44
+     - via
+     - 10.8
+   * - 69/20
+     - met2
+     - 262.7
+   * - 69/44
+     - via2
+     - 7.4
+   * - 70/20
+     - met3
+     - 392.6
+   * - 70/44
+     - via3
+     - 1.7
+   * - 71/20
+     - met4
+     - 100.4
+
+Every other layer (diffusion, wells, implants, poly, li1, licon, via4, met5
+and the pin and label layers) is equal, and so are all cells and their places.
+
+A further change in metal starts from revision 0x02's final DEF
+(``build/eco/final/ldim.def``, written byte for byte by ``make eco-finish``;
+its SHA-256 is
+``611bc0e23f4d9849d60489e486606996b551cc27c838e983c821be807e6500c0``, and the
+GDS's, written without time stamps,
+``fb75df66629b928c7409f4b9ab1747dda7a0aebf00205bda881e0829e01214b1``),
+with a patch that applies on top of ``eco/level_hold.patch`` and a script like
+``eco/level_hold.tcl`` that finds its spares and nets by query and leaves the
+15 used spares alone. ``eco/route_touched.tcl`` routes only the nets that the
+script lists, holding every other net, and ``eco/splice_nets.py`` writes them
+into the start DEF. The change needs its own sign-off configuration, a
+``ldim.toml`` in a folder of its own with the same included limits, a
+``[frozen]`` table that starts from revision 0x02's DEF, and its own goals.
+
 Timing
 ------
 

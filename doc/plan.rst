@@ -1488,7 +1488,35 @@ cells, four of them flip-flops. If the mapping needs more, or a flip-flop
 farther away, the trial stops and reports the count and the distances, and
 no cell is added.
 
-.. figure-from-trial
+The mapping uses 15 spare cells of groups 15, 16 and 17, in the channel under
+the level SRAMs (``runs/25_eco_trial.rst``):
+
+.. list-table:: Spares of revision 0x02
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - ``spare_g17_dfr0``, ``spare_g17_inv1``, ``spare_g17_buf0``
+     - CTRL bit 1, its write data and the buffer that drives it on
+   * - ``spare_g16_dfx0``
+     - holding copy
+   * - ``spare_g16_dfr0``, ``spare_g16_mux0``, ``spare_g16_buf0``
+     - pending copy, its load and the buffer towards the active copy
+   * - ``spare_g15_dfr0``
+     - active copy
+   * - ``spare_g15_aoi0``, ``spare_g15_inv0``
+     - the decision in the blanking: the frame counts as good only if not
+       held with a valid set, and its inverse for the grid-row branch
+   * - ``spare_g17_and0``, ``spare_g17_aoi0``, ``spare_g17_inv0``,
+       ``spare_g16_inv0``, ``spare_g16_and0``
+     - read data bit 1 of ID and CTRL, joined into the read multiplexer
+       beside the decode
+
+Read data bit 0 needs no cell: the ID's term on one input of the read
+multiplexer moves to a tie net. Every flip-flop stands within 195 um of its
+cut point, and every new wire is driven by a cell that meets the slew limit
+at ss, which took the two spare buffers, the inverter pair and the spare
+inverter of the table.
 
 Flip-flops. CTRL bit 1 and the pending and active copies use ``sdfrtp_1``
 spares (``dfr0``), whose RESET_B moves from the tie net to the synchronized
@@ -1497,14 +1525,16 @@ reset of their domain. The holding copy uses an ``sdfxtp_1`` spare
 its domain's tree. The leaf is chosen by the arrival at the pin at ff and at
 ss in both modes, not by distance alone, because the new paths between the
 trees are short. A ``pix_clk`` leaf behind the clock gate of the level unit,
-the engine or an SRAM port is not used.
+the engine or an SRAM port is not used. Each reset pin takes its domain's
+synchronized reset from the buffer of the reset tree nearest its group.
 
 Enables. Each load enable is built from a spare ``mux2_2`` or from the
 flip-flop's own scan multiplexer, whichever the equivalence, scan and
-crossings checks all accept. The choice for each register is recorded with
-the spares used.
-
-.. figure-from-trial
+crossings checks all accept. CTRL bit 1, the holding copy and the active
+copy use the scan multiplexer, with SCE on the functional enable and SCD on
+the new value. The pending copy loads through a spare ``mux2_2`` on a
+buffered copy of the select that loads the other fields, so that the
+crossings check finds the same qualifier.
 
 Hold on the new paths. In shift mode all three trees carry ``scan_clk``, and
 the data pin of a flip-flop off the chains is timed there. The path from the
@@ -1529,7 +1559,9 @@ the nets that the change names, plus both tie nets (``spare_gNN_lo`` and
 reroutes its tie net. The bound is written into the change's configuration
 before the first route.
 
-.. figure-from-trial
+The change touches 40 nets: 34 that the script names and the two tie nets
+of groups 15, 16 and 17. The bound of 40 stands in the change's
+configuration as the goal ``nets_rerouted``.
 
 Scan. The four flip-flops stay off the scan chains, because stitching them
 would change the chains, and a chain change is not a metal-only change. The

@@ -579,10 +579,14 @@ the change alters.
      - bit 1 unused, reads 0 after every write
      - bit 1 reads back as written
 
-The bench keeps its four runs. The new cases go into ``register_port`` and
-``resets``. ``workload`` and ``frame_errors`` are not changed, so the figures
-and the activity that the power goals are measured on are those of the
-released runs.
+The bench keeps its four runs, within their released time limits. Two held
+frames and a run after the hold need two more frames in ``resets``, so the
+frame of 1,081 lines and its checks moved from ``resets`` to
+``frame_errors``, unchanged but for the expected counts. ``workload`` takes
+TEMPORAL 0x1FF for its first set and 0x60 again for the second, so that a
+filtered run still meets the temporal limit of 256, which ``resets`` no
+longer does with its 0xC0. Its activity for the power figures therefore
+differs slightly from the released run.
 
 .. list-table::
    :header-rows: 1
@@ -594,54 +598,57 @@ released runs.
      - Checks
    * - CTRL
      - ``register_port``
-     - Both bits written with the four patterns, and each bit alone, then read
-       back.
-     - CTRL reads ``{30'b0, hold, enable}``.
+     - 1, 2, 3 and 0 written, and the four patterns of the register test.
+     - CTRL reads ``{30'b0, hold, enable}`` after each write.
    * - ID
      - ``register_port``
-     - Read at reset and after a write of each pattern.
-     - 0x4C44_4D02 every time.
+     - Read in the register test.
+     - 0x4C44_4D02.
+   * - Hold before the first valid set
+     - ``resets``, ``frame_errors``
+     - ``hold`` set with ``enable`` while the levels are invalid, after power
+       on and after a pixel-domain reset.
+     - The first set is computed and sent.
    * - Hold in mid-traffic
      - ``resets``
-     - ``hold`` set with the video running, the levels valid and no set
-       pending or being sent, and kept for at least two error-free frames.
-     - No level run starts and no set is sent in those frames, FRAMES counts
-       them, and every output pixel matches the model.
-   * - Hold cleared
-     - ``resets``
-     - ``hold`` cleared after the held frames.
-     - The next set is filtered against the held one, not computed as a first
-       run, and is sent whole.
-   * - Hold before the first valid set
-     - ``resets``
-     - ``hold`` set with ``enable`` while the levels are invalid.
-     - The first set is computed with the spatial filter only and sent, and no
-       level run starts after it while ``hold`` stays set.
-   * - ``enable`` cleared with ``hold`` set
-     - ``resets``
-     - ``enable`` cleared while a set is held.
-     - Levels and grid invalid, unity gain from the next frame, no set sent.
-   * - ``cfg_rst_n`` alone with ``hold`` set
-     - ``resets``
-     - The reset in mid-traffic while a set is held, and a CTRL read that
-       starts in the first cycle after it ends.
-     - CTRL reads 0. The reset-value configuration is taken at a leading
-       edge, and the output is at unity gain from the frame after it.
-   * - ``pix_rst_n`` alone with ``hold`` set
-     - ``resets``
-     - The reset in mid-frame while a set is held, with the video running,
-       and a CTRL read that starts in the first ``cfg_clk`` cycle after it
-       ends.
-     - CTRL reads both bits set. The first measured frame gives a new set,
-       which is sent and then held.
+     - ``hold`` kept set over two error-free frames with the levels valid and
+       the video running.
+     - No word is offered on the driver link, the model starts no level run,
+       FRAMES counts both frames, and every output pixel matches the model.
    * - ``led_rst_n`` alone with ``hold`` set
      - ``resets``
-     - The reset while the held set is partly sent, with ``led_ready`` high
-       and a register read starting in the first cycle after it ends.
-     - The held set is sent again from zone 0, whole. The pixels are not
-       affected.
+     - A link reset in the third held frame.
+     - The held set is sent again from zone 0, whole.
+   * - Hold cleared
+     - ``resets``
+     - ``hold`` cleared after the held frames, TEMPORAL 0xC0.
+     - The next set is filtered against the held one and matches the model.
+   * - ``enable`` cleared with ``hold`` set
+     - ``frame_errors``
+     - ``enable`` cleared while a set is held.
+     - CTRL reads 2, the levels and grid are invalid, the output is at unity
+       gain and no new set is sent.
+   * - ``cfg_rst_n`` alone with ``hold`` set
+     - ``resets``
+     - The reset in mid-traffic while held, and an access in the first cycle
+       after it ends.
+     - CTRL reads 0.
+   * - ``pix_rst_n`` alone with ``hold`` set
+     - ``resets``
+     - Each of the two pixel-domain resets while held, with a CTRL read in
+       the first ``cfg_clk`` cycle after it ends.
+     - CTRL reads both bits set, and the first set after the reset is
+       computed.
 
-.. figure-from-trial
+The bench fails on the released RTL: ``register_port`` at the first read of
+the ID (``register 000 reads 4c444d01, expected 4c444d02``) and ``resets`` on
+CTRL and, at 46.69 ms, on a word sent in the first held frame.
+
+In the change's sign-off (run ``26_eco_closure``) the four runs pass at both
+grades' periods, in 162 s of simulation at 75 MHz and 149 s at 90 MHz
+(released bench on the base: 131 s and 128 s). ``resets`` uses 77 of its 80
+ms and ``frame_errors`` 74 of 80 ms.
+
 
 Coverage and mutants of revision 0x02 are measured on the patched RTL by the
 change's own sign-off, with the bars of the base.
@@ -660,7 +667,12 @@ change's own sign-off, with the bars of the base.
    * - Mutants in control logic
      - 14 of 20 caught
 
-.. figure-from-trial
+The change's sign-off measured 98.6% of lines and 98.7% of branches, and 28
+of 30 mutants caught, 18 of 20 in control logic, at both grades. The
+survivors are those of the base in the table above. The drawn mutant of the
+new decision, ``!(hold && levels_valid)`` stuck at 1 so that ``hold`` is
+ignored, is caught by ``resets``.
+
 
 Checks of the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +709,16 @@ fail there.
        it must be equal, as must via4 and met5.
      - One poly shape added to a copy of the change's GDS.
 
-.. figure-from-trial
+Each check passed on the change's layout (run ``26_eco_closure``): the scan
+check with the chains of revision 0x01 and the four used flip-flops apart,
+the floorplan check with all 90,170 cells of the base kept and 16 spares used
+(15 wired in and group 16's tie cell), the clock report at every corner in
+both modes with the latest sink at 3.329 ns, and the XOR with eight layers
+differing, all between mcon and met4. ``make eco-checks-cases`` runs each on
+its bad input, and each failed there: a used flip-flop put on chain 0, a
+spare moved by one site and another resized, a leaf buffer weakened (pix skew
+0.882 ns at ss), and poly and li1 shapes added; a met2 shape added passed.
+
 
 The scan shift simulation and the four-state reset simulation run on the
 change's routed netlist as on the base's. The faults that scan does not cover
