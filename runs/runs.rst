@@ -280,3 +280,12 @@ this file give the cause and fix of each.
      - 0
      - 351,704
      - ``26_eco_closure``
+   * - release 1.4 (fccd60e): ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, all four release runs, CI
+     - GDS, base DEF and change DEF equal byte for byte; SIGNOFF PASS ldim and ldim-90 (29 passed); SIGNOFF FAIL ldim-eco and ldim-eco-90 (28 passed, ``equiv`` and ``record`` failed); CI 12 passed in 20 min 30 s under load
+     - +2.454 (75 MHz), +0.232 (90 MHz)
+     - 0
+     - +0.118
+     - 
+     - 0
+     - 351,704
+     - ``27_release_1_4``
