@@ -36,9 +36,8 @@ are the same) proved the largest cone, 2,005 AND nodes, in about two and a half
 minutes, and the smallest at once, so the points are a limit of the search. The rtl check,
 which compares the same netlist with the patched RTL, passed, and the
 equivalence checker proves the change's final netlist equal to the patched
-RTL in full (``make eco-equiv``)::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0
+RTL in full (``make eco-equiv``), with the registers free and the scan
+enables held low; ``tools/README.rst`` quotes its verdict.
 
 The row ``ldim-eco*:equiv:registers`` in ``signoff/pending`` keeps the check
 open with a ``tool:`` reason. The reference must come from the base's
