@@ -3,6 +3,12 @@ SYNTH_EXE = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 SYNTH_UNITS_RUN = $(SYNTH_EXE) tools/synth_units.tcl
+# every run writes its record of choices (how each operator was built, which polarity each register
+# took) beside its netlist; a run given a record builds as it says: $(call SYNTH_FOLLOW_RUN,RECORD)
+SYNTH_CHOICES = choices.txt
+SYNTH_FOLLOW_RUN = SYNTH_LIKE=$(1) $(SYNTH_RUN)
+# what a run given a record followed, from the log
+SYNTH_FOLLOW_SUMMARY = grep -E "FLOW-063"
 # size, slack and the latest path, from the log
 SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-046"
 
