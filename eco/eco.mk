@@ -18,20 +18,24 @@ $(ECO_SOURCE_STAMP):
 	patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
-# the patched RTL through the base's synthesis script and settings; the reference of the change's netlist
+# the patched RTL through the base's synthesis script and settings, following the base's record of
+# choices so that its operators are built as the base's were; the reference of the change's netlist
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_SYNTH_KEY := $(call content_key,$(ECO_SOURCE_STAMP) $(LAYOUT_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACROS_STAMP))
+ECO_SYNTH_KEY := $(call content_key,$(ECO_SOURCE_STAMP) $(LAYOUT_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACROS_STAMP) $(SYNTH_STAMP))
 ECO_SYNTH_STAMP = $(ECO_SYNTH_DIR)/stamp.$(ECO_SYNTH_KEY)
+ECO_BASE_CHOICES = $(ECO_SYNTH_DIR)/base_$(SYNTH_CHOICES)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_STAMP)
 
-$(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP) $(MACROS_STAMP)
+$(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP) $(MACROS_STAMP) $(SYNTH_STAMP)
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH_RUN) $(ECO_SYNTH_DIR)/ldim.v $(ECO_SYNTH_DIR)/stages $(LAYOUT_SDC) $(ECO_RTL_FILES) \
+	cp $(SYNTH_DIR)/$(SYNTH_CHOICES) $(ECO_BASE_CHOICES)
+	$(call SYNTH_FOLLOW_RUN,$(ECO_BASE_CHOICES)) $(ECO_SYNTH_DIR)/ldim.v $(ECO_SYNTH_DIR)/stages $(LAYOUT_SDC) $(ECO_RTL_FILES) \
 	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; false)
 	$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
+	$(SYNTH_FOLLOW_SUMMARY) $(ECO_SYNTH_DIR)/synth.log || (echo "the record of choices was not followed"; false)
 	touch $@
 
 # the change on the base's final DEF: spares wired in, the touched nets routed with every other net held

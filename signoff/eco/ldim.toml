@@ -1,5 +1,5 @@
 include = ["signoff/ldim.limits.toml", "signoff/ldim.power.toml", "signoff/eco/ldim.grade$grade.toml"]
-patience = 4
+patience = 8
 
 # revision 0x02, the level hold made in metal alone on the released base; -D grade=90 signs the same
 # layout off as the 90 MHz grade
