@@ -579,14 +579,17 @@ the change alters.
      - bit 1 unused, reads 0 after every write
      - bit 1 reads back as written
 
-The bench keeps its four runs, within their released time limits. Two held
-frames and a run after the hold need two more frames in ``resets``, so the
-frame of 1,081 lines and its checks moved from ``resets`` to
-``frame_errors``, unchanged but for the expected counts. ``workload`` takes
-TEMPORAL 0x1FF for its first set and 0x60 again for the second, so that a
-filtered run still meets the temporal limit of 256, which ``resets`` no
-longer does with its 0xC0. Its activity for the power figures therefore
-differs slightly from the released run.
+The bench keeps its four runs. Two held frames and a run after the hold need
+two more frames in ``resets``, so the frame of 1,081 lines and its checks
+moved from ``resets`` to ``frame_errors``, unchanged but for the expected
+counts. The last four cases of the table below add a good frame and a frame
+of 40 lines at the end of ``resets`` and of ``frame_errors``, about 15.6 ms
+at 75 MHz in each. The link traffic of the mid-set case adds 300 words to
+the count that ``frame_errors`` expects once ``enable`` has been cleared.
+``workload`` takes TEMPORAL 0x1FF for its first set and 0x60 again for the
+second, so that a filtered run still meets the temporal limit of 256, which
+``resets`` no longer does with its 0xC0. Its activity for the power figures
+therefore differs slightly from the released run.
 
 .. list-table::
    :header-rows: 1
@@ -639,15 +642,123 @@ differs slightly from the released run.
        the first ``cfg_clk`` cycle after it ends.
      - CTRL reads both bits set, and the first set after the reset is
        computed.
+   * - ``led_rst_n`` with a word in flight while held
+     - ``resets``
+     - A link reset in the third held frame with the driver stalled, so that
+       zone 0 of the held set is offered and the FIFO is full. The link
+       reset of the ``led_rst_n`` row follows while the word is offered.
+     - The offered word is dropped and never taken, and the held set is sent
+       again from zone 0, whole.
+   * - ``enable`` cleared in mid-set
+     - ``frame_errors``
+     - A link reset in frame 5 sends the held set again, and the driver
+       stalls after 300 of its words, across the edge that clears
+       ``enable`` in the row of ``enable`` cleared with ``hold`` set.
+     - STATE shows the streamer busy after that edge. When the driver takes
+       words again the set is completed in order, and no word is offered
+       after it while ``enable`` is clear.
+   * - Hold before the first set after ``enable`` is set again
+     - ``frame_errors``
+     - ``enable`` and ``hold`` set in one write after the edge that cleared
+       ``enable``, then the good frame 7.
+     - The first set is computed with the spatial filter only and sent
+       whole, and frame 8 is compensated with it.
+   * - CTRL write in the capture window
+     - ``resets``
+     - CTRL cleared (``enable`` and ``hold``) while the set is held, with
+       ``cfg_ack`` 4 ``cfg_clk`` cycles before the leading edge that ends
+       the good frame 7.
+     - The model takes the value that STATE bit 0 shows for that edge, with
+       both fields together. No word is offered on the driver link, and
+       STATE, FRAMES and the pixels of frame 8 match the model.
+
+The configuration handshake raises its request every 6 ``cfg_clk`` cycles
+and copies the registers there, and the pixel domain loads its pending copy
+27 to 40 ns later at 75 MHz. A write acknowledged more than 7 cycles (280 ns)
+before a leading edge is therefore always taken there, and one acknowledged
+less than about 60 ns before it never is. In between, the phase of the
+handshake decides. The bench's other writes at an edge are acknowledged 30
+cycles before it and within one cycle of it, so only the capture-window case
+lies in that span. The edge took neither field at either grade, so the set
+stayed held. A write of ``hold`` that changes no other field cannot show the
+order of the two fields, which is why the case also clears ``enable``.
 
 The bench fails on the released RTL: ``register_port`` at the first read of
 the ID (``register 000 reads 4c444d01, expected 4c444d02``) and ``resets`` on
 CTRL and, at 46.69 ms, on a word sent in the first held frame.
 
-In the change's sign-off (run ``26_eco_closure``) the four runs pass at both
-grades' periods, in 162 s of simulation at 75 MHz and 149 s at 90 MHz
-(released bench on the base: 131 s and 128 s). ``resets`` uses 77 of its 80
-ms and ``frame_errors`` 74 of 80 ms.
+In the change's sign-off (run ``26_eco_closure``) the four runs passed at
+both grades' periods, in 162 s of simulation at 75 MHz and 149 s at 90 MHz
+(released bench on the base: 131 s and 128 s). With the four later cases the
+bench passed at both grades (``signoff run signoff/eco/ldim.toml --only
+design,bench``) in 168 s of simulation at 75 MHz and 144 s at 90 MHz, with the
+two grades run side by side. ``resets`` had ended at 77 of its 80 ms, so it
+and ``frame_errors`` were given 120 ms, about 1.3 times their new end at
+75 MHz as for ``workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Watchdog
+     - End at 75 MHz
+     - End at 90 MHz
+   * - ``workload``
+     - 60 ms
+     - 45.02 ms
+     - 37.52 ms
+   * - ``frame_errors``
+     - 120 ms
+     - 89.15 ms
+     - 74.30 ms
+   * - ``resets``
+     - 120 ms
+     - 92.49 ms
+     - 77.08 ms
+   * - ``register_port``
+     - 2 ms
+     - 0.80 ms
+     - 0.79 ms
+
+``make eco-bench-cases`` runs ``tests/cases/eco_hold_cases_mutants.sh``,
+which shows that each of the four later cases fails on a faulty design. It
+builds four copies of the patched RTL under ``build/eco-bench-cases/``, each
+with one line changed, runs the case's run on each at 75 MHz, and passes only
+if every run fails with the case's own message. It passed with these first
+messages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Faulty copy
+     - Message
+   * - CTRL write in the capture window
+     - ``ldim_config_sync``: the active copy takes ``hold`` from CTRL at the
+       capture instead of from the pending copy.
+     - ``unexpected word zone 0 level 4095, no set due`` (``resets``)
+   * - Hold before the first set after ``enable`` is set again
+     - ``ldim_sequencer``: ``hold`` acts when the levels are valid or the
+       last level run was a first run, so a hold outlasts ``enable``
+       cleared.
+     - ``after the first set since enable was set again: level set 1 still
+       due on the link (0 words of it received)`` (``frame_errors``)
+   * - ``enable`` cleared in mid-set
+     - ``ldim``: the streamer is also reset while the configuration in force
+       has ``enable`` clear.
+     - ``register 00c reads 00000008, expected 00000018`` at the edge, then
+       ``after enable was cleared in mid-set: level set 0 still due on the
+       link (309 words of it received)`` (``frame_errors``)
+   * - ``led_rst_n`` with a word in flight while held
+     - ``ldim_sequencer``: a link reset marks the newest set pending only
+       while ``hold`` is clear.
+     - ``no word of the held set in flight before the link reset: valid 0, 0
+       words taken`` (``resets``)
+
+The copy of the last row also fails the link reset of frame 1 in
+``resets`` (``100 words received, expected 400``), since ``hold`` is set
+there too. The other three fail no check before their own case.
 
 
 Coverage and mutants of revision 0x02 are measured on the patched RTL by the

@@ -16,7 +16,7 @@ ECO_BASE_GDS = $(FINAL_DIR)/ldim.gds
 ECO_INSERTION_LIMIT = 3.45
 ECO_CHECK_ENV = MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
 
-.PHONY: eco-check-scan eco-check-floorplan eco-report-clocks eco-xor eco-checks-cases
+.PHONY: eco-check-scan eco-check-floorplan eco-report-clocks eco-xor eco-checks-cases eco-bench-cases
 
 # the chains of the change, which must be the base's, with the used spare flip-flops off them and apart
 eco-check-scan:
@@ -80,3 +80,7 @@ eco-checks-cases:
 	PNR_RUN="$(PNR_RUN)" $(ECO_CHECK_ENV) INSERTION_LIMIT=$(ECO_INSERTION_LIMIT) USED_SPARE_FLOPS="$(ECO_FLOPS)" \
 	    tests/cases/eco_clock_leaf_weakened.sh $(ECO_DEF) $(ECO_SIGNOFF_PARASITICS)/ss_100C_1v60.spef $(ECO_CASES_DIR)
 	PYTHON_EXE=$(PYTHON_EXE) tests/cases/eco_xor_layers_added.sh $(ECO_BASE_GDS) $(ECO_GDS) $(ECO_CASES_DIR)
+
+# each later hold case of the patched testbench must fail on its faulty copy of the patched RTL
+eco-bench-cases: $(ECO_SOURCE_STAMP)
+	BENCH_BUILD="$(BENCH_BUILD_RUN)" tests/cases/eco_hold_cases_mutants.sh $(BUILD)

@@ -119,7 +119,7 @@
        REG_STATUS: return 32'h0000_000F;
        REG_IRQ_ENABLE: return 32'h0000_000F;
        REG_BLEND: return 32'h0000_00FF;
-@@ -93,15 +96,16 @@
+@@ -93,15 +96,22 @@
    endfunction
  
    function automatic bit settings_equal(settings_t a, settings_t b);
@@ -138,10 +138,16 @@
 +    return a.enable == b.enable && a.hold == b.hold && a.blend == b.blend && a.spatial_center == b.spatial_center
 +      && a.spatial_edge == b.spatial_edge && a.spatial_corner == b.spatial_corner && a.temporal == b.temporal
 +      && a.level_min == b.level_min;
++  endfunction
++
++  function automatic bit control_only_differs(settings_t a, settings_t b);
++    a.enable = b.enable;
++    a.hold = b.hold;
++    return level_settings_equal(a, b);
    endfunction
  
    // arithmetic
-@@ -292,6 +296,7 @@
+@@ -292,6 +302,7 @@
      bit enable_taken;
      int level_runs;
      int first_runs;
@@ -149,15 +155,28 @@
      int grids_built;
  
      // grid and pixel path
-@@ -309,6 +314,7 @@
+@@ -300,6 +311,10 @@
+     bit ambiguous;
+     settings_t taken;
+     int edges_ambiguous;
++    bit capture_open;
++    bit capture_good;
++    settings_t capture_older;
++    settings_t capture_newer;
+     int sequence_delay;
+     bit sequence_good;
+     real sequence_time;
+@@ -309,7 +324,9 @@
        events = 0;
        level_runs = 0;
        first_runs = 0;
 +      held_frames = 0;
        edges_ambiguous = 0;
++      capture_open = 0;
        link_held = 0;
        context_main = new();
-@@ -326,6 +332,7 @@
+       context_other = new();
+@@ -326,6 +343,7 @@
      function settings_t settings_now();
        settings_t s;
        s.enable = registers[REG_CTRL][0];
@@ -165,7 +184,49 @@
        s.blend = registers[REG_BLEND][7:0];
        s.spatial_center = registers[REG_SPATIAL][7:0];
        s.spatial_edge = registers[REG_SPATIAL][15:8];
-@@ -525,7 +532,9 @@
+@@ -445,6 +463,7 @@
+         end
+       end
+ 
++      if (de && capture_open) $fatal(1, "model: the capture of a CTRL write was not settled before the frame's first line");
+       if (de && !previous_de) begin
+         column = 0;
+         line_y = line_count;
+@@ -505,13 +524,31 @@
+       settings_t latest;
+       certain = settings_at(sequence_time - CAPTURE_CYCLES * CFG_PERIOD_NS);
+       latest = settings_at(sequence_time);
+-      if (!level_settings_equal(certain, latest))
+-        $fatal(1, "model: level settings change inside the capture window at %0t", sequence_time);
++      if (!level_settings_equal(certain, latest)) begin
++        if (!control_only_differs(certain, latest))
++          $fatal(1, "model: level settings change inside the capture window at %0t", sequence_time);
++        capture_open = 1;
++        capture_good = sequence_good;
++        capture_older = certain;
++        capture_newer = latest;
++        return;
++      end
+       taken = certain;
+       blanking_sequence(sequence_good, certain, latest);
+       clear_statistics();
+     endfunction
+ 
++    // A CTRL write inside the capture window leaves the edge's enable and hold open. The bench reads
++    // which enable the block took, and both fields of the write go together.
++    function void settle_capture(bit newer);
++      settings_t s;
++      s = newer ? capture_newer : capture_older;
++      capture_open = 0;
++      taken = s;
++      blanking_sequence(capture_good, s, s);
++      clear_statistics();
++    endfunction
++
+     function void blanking_sequence(bit good, settings_t s, settings_t other);
+       enable_taken = s.enable;
+       if (good) good_frames = (good_frames + 1) & 16'hFFFF;
+@@ -525,7 +562,9 @@
          return;
        end
  
@@ -205,7 +266,34 @@
        if (led_valid && led_ready) begin
          string problem;
          problem = model.receive(led_zone, led_level);
-@@ -902,8 +904,8 @@
+@@ -889,6 +891,26 @@
+     else $display("[%0t] cfg_ack %0.1f ns before the leading edge", $realtime, edge_at - ack_at);
+   endtask
+ 
++  // a register write whose cfg_ack rises in the cfg_clk cycle that ends the given number of cycles before
++  // the edge
++  task automatic write_before_edge(bit [11:0] address, bit [31:0] data, int cycles);
++    realtime edge_at;
++    realtime drive_at;
++    realtime ack_at;
++    realtime limit_at;
++    wait_cycle(next_edge_cycle - 400);
++    edge_at = next_edge_time();
++    limit_at = edge_at - (cycles - 1) * CFG_PERIOD_NS;
++    forever begin
++      @(negedge cfg_clk);
++      drive_at = $realtime + 40.0;
++      ack_at = drive_at + 60.0;
++      if (ack_at < limit_at - 1.0 && ack_at + 40.0 >= limit_at) break;
++    end
++    reg_write(address, data);
++    $display("[%0t] cfg_ack %0.1f ns before the leading edge", $realtime, edge_at - ack_at);
++  endtask
++
+   // end of run
+   task automatic finish_run();
+     video_idle(LATENCY + 8);
+@@ -902,8 +924,8 @@
        fail($sformatf("output frames %0d, input frames %0d", output_frames, input_frames));
      $display("output: %0d frames, %0d lines, %0d pixels, %0d compensated", output_frames, output_lines,
               output_pixels, compensated_pixels);
@@ -216,7 +304,7 @@
      if (loose_pixels > 0) $display("%0d pixels not compared in the frame of a table write", loose_pixels);
      $display("gains: %0d above 1, %0d below 1, %0d at gain_max, %0d clipped", model.context_main.gains_above,
               model.context_main.gains_below, model.context_main.gains_limited, model.context_main.pixels_clipped);
-@@ -1004,6 +1006,12 @@
+@@ -1004,6 +1026,12 @@
      check_state();
      if (model.taken.gain_max != early_gain) fail("model: the write 30 cycles before the edge was not taken");
  
@@ -229,7 +317,7 @@
      // one write a cycle after the edge that ends frame 1
      wait_video(1, 1079);
      write_at_edge(REG_GAIN_MAX, 32'h1C00, 1'b1);
-@@ -1011,6 +1019,9 @@
+@@ -1011,6 +1039,9 @@
      check_state();
      if (model.taken.gain_max != early_gain) fail("model: the write after the edge was taken");
  
@@ -239,15 +327,19 @@
      wait_video(3, 10);
      check_state();
      if (model.skips != 1) fail($sformatf("model: %0d skipped sets, expected 1", model.skips));
-@@ -1031,15 +1042,19 @@
+@@ -1031,15 +1062,25 @@
      $display("FIGURE latency_cycles %0d", latency_measured);
    endtask
  
 -  // line-length and frame-marker errors, with the link stalled across the early, duplicate and late edges
 +  // line-length and frame-marker errors, with the link stalled across the early, duplicate and late edges.
-+  // Then a frame that is late at its 1,081st line and ends there, and enable cleared with hold set.
++  // Then a frame that is late at its 1,081st line and ends there, and enable cleared with hold set while
++  // the held set goes out again after a link reset. Last, enable and hold set together and a good frame,
++  // whose set is the first after enable came back.
    task automatic run_frame_errors();
 +    int good_frames;
++    longint offers;
++    longint words;
      ready_mode = READY_HIGH;
      video_idle(64);
      video_frame(0);
@@ -258,10 +350,12 @@
 +    video_frame(4, 1081);
 +    video_frame(5, 40);
 +    video_frame(6, 40);
++    video_frame(7);
++    video_frame(8, 40);
      power_on();
  
      // strong spatial weights and a small shift saturate the filter and the engine, the split curve
-@@ -1047,7 +1062,7 @@
+@@ -1047,7 +1088,7 @@
      load_tables(CURVE_SPLIT);
      configure(.spatial(32'h0030_60C0), .temporal(32'h100), .spread(32'd10), .gain_max(32'hFFFF),
                .clip(32'h00FF_0040));
@@ -270,11 +364,19 @@
      wait_video(0, 1000);
      ready_mode = READY_LOW;
  
-@@ -1102,17 +1117,40 @@
+@@ -1102,17 +1143,85 @@
      expect_link_idle("after the error frames");
      if (model.sets.size() != 1) fail($sformatf("%0d level sets, expected 1", model.sets.size()));
      if (words_received != ZONES) fail($sformatf("%0d words received, expected %0d", words_received, ZONES));
+-  endtask
 +    good_frames = model.good_frames;
++
++    // The link reset sends the held set again. The driver takes 300 words and stalls, so the set is
++    // still on the link at the edge that clears enable.
++    wait_video(5, 2);
++    ready_mode = READY_UNTIL;
++    ready_after = ZONES + 300;
++    link_reset(5, 1'b0);
 +
 +    // late at its 1,081st line, then a leading edge and no missing error
 +    wait_video(5, 20);
@@ -284,6 +386,9 @@
 +    if (model.good_frames != good_frames || model.level_runs != 0 || model.sets.size() != 1)
 +      fail("model: a level update after the late frame");
 +    if (!model.context_main.grid_valid) fail("model: no compensation after the late frame");
++    if (words_received != ZONES + 300 || model.sending < 0)
++      fail($sformatf("%0d words of the resent set before enable was cleared, expected 300 and the set on the link",
++                     words_received - ZONES));
 +
 +    // enable cleared with hold set, then an early edge
 +    enable(0, 1);
@@ -293,18 +398,53 @@
 +    clear_status(4'b0001);
 +    check_state();
 +    if (model.levels_valid || model.context_main.grid_valid) fail("model: levels or grid still valid after enable was cleared");
-+    if (model.sets.size() != 1 || words_received != ZONES) fail("a level set after enable was cleared");
-   endtask
++    if (model.sets.size() != 1 || words_received != ZONES + 300) fail("a level set after enable was cleared");
  
 -  // each domain's reset alone in mid-traffic. The link reset comes with the FIFO full, the register reset
 -  // with a request held across the release, and the pixel reset with the video running through it and
 -  // the link stalled on an offered word. Then a table write while the grid is computed, a link reset
 -  // released in the clock in which the level unit starts, and a late frame of 1,081 lines.
++    // the set that was on the link when enable cleared goes out whole, and nothing after it
++    ready_mode = READY_HIGH;
++    wait_video(6, 30);
++    expect_link_idle("after enable was cleared in mid-set");
++    if (words_received != 2 * ZONES)
++      fail($sformatf("%0d words of the set on the link when enable was cleared, expected %0d", words_received - ZONES, ZONES));
++    offers = link_offers;
++
++    // enable set again together with hold, taken at the early edge that ends frame 6
++    enable(1, 1);
++    check_register(REG_CTRL);
++    wait_video(7, 20);
++    check_status(4'b0001);
++    clear_status(4'b0001);
++    check_state();
++    if (link_offers != offers) fail($sformatf("%0d link cycles with a word offered while enable was clear", link_offers - offers));
++
++    // The good frame 7 gives the first set since enable came back, hold or not. The link is checked in the
++    // blanking, before frame 8 shows the grid built from the set.
++    words = words_received;
++    wait_video(8, -1);
++    wait_pix(20000);
++    expect_link_idle("after the first set since enable was set again");
++    if (model.first_runs != 2 || model.sets.size() != 2)
++      fail($sformatf("model: %0d first runs and %0d sets after enable was set again with hold, expected 2 and 2",
++                     model.first_runs, model.sets.size()));
++    if (words_received != words + ZONES)
++      fail($sformatf("%0d words of the first set since enable was set again with hold, expected %0d",
++                     words_received - words, ZONES));
++    wait_video(8, 30);
++    check_state();
++    check_status(0);
++    if (!model.context_main.grid_valid) fail("model: no compensation from the first set since enable was set again");
++  endtask
++
 +  // each domain's reset alone in mid-traffic, all with hold set. The link reset comes with the FIFO full,
 +  // the register reset with a request held across the release, and the pixel reset with the video running
 +  // through it and the link stalled on an offered word. Then a table write while the grid is computed, two
-+  // held frames, a link reset that sends the held set again, hold cleared, and a link reset released in the
-+  // clock in which the level unit starts.
++  // held frames, a link reset that drops an offered word of the held set and sends the set again, hold
++  // cleared, and a link reset released in the clock in which the level unit starts. Last, CTRL cleared
++  // inside the capture window of a good frame's edge while the set is held.
    task automatic run_resets();
      bit [31:0] value;
      realtime acked;
@@ -315,7 +455,7 @@
      address_list_t addresses;
      ready_mode = READY_UNTIL;
      ready_after = 100;
-@@ -1121,12 +1159,13 @@
+@@ -1121,12 +1230,15 @@
      video_frame(1, 160);
      video_frame(2);
      video_frame(3);
@@ -324,6 +464,8 @@
 +    video_frame(4);
 +    video_frame(5);
 +    video_frame(6, 40);
++    video_frame(7);
++    video_frame(8, 40);
      power_on();
      load_tables();
      configure(.blend(32'h60), .spread(32'd11));
@@ -332,7 +474,7 @@
  
      // driver link, stalled again after 300 words of the resent set
      wait_video(1, 20);
-@@ -1164,23 +1203,27 @@
+@@ -1164,23 +1276,27 @@
      for (int a = 0; a < 1792; a += 61) check_register(CURVE_BASE + 12'(a));
      check_status(0);
  
@@ -365,7 +507,7 @@
      wait_video(1, 120);
      check_state();
      check_status(0);
-@@ -1202,28 +1245,44 @@
+@@ -1202,28 +1318,83 @@
      wait_video(3, 1000);
      expect_link_idle("before the link reset");
  
@@ -384,7 +526,16 @@
 +    if (model.level_runs != 0 || model.sets.size() != 2) fail("model: a level run in a held frame");
 +    if (model.good_frames != good_frames + 2) fail("model: the held frames were not counted as good");
 +
-+    // link reset while held, after which the held set is sent again from zone 0
++    // a first link reset with the driver stalled, so that the held set is offered again from zone 0 and
++    // fills the FIFO
++    ready_mode = READY_LOW;
++    link_reset(5, 1'b0);
++    repeat (40) @(posedge led_clk);
++    if (!led_valid || words_received != words || model.sending < 0)
++      fail($sformatf("no word of the held set in flight before the link reset: valid %b, %0d words taken",
++                     led_valid, words_received - words));
++
++    // link reset while held, which drops the offered word, after which the held set is sent again from zone 0
 +    link_reset(5, 1'b1);
 +    wait_video(5, 40);
 +    expect_link_idle("after the link reset with hold set");
@@ -411,20 +562,48 @@
      if (model.level_runs != 1) fail($sformatf("model: %0d filtered level runs, expected 1", model.level_runs));
 -    if (words_received != 400 + 2 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 2 * ZONES));
 -    good_frames = model.good_frames;
--
++    if (words_received != 400 + 3 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 3 * ZONES));
+ 
 -    // late at its 1,081st line, then a leading edge and no missing error
 -    wait_video(5, 20);
 -    check_status(4'b0010);
 -    clear_status(4'b0010);
--    check_state();
++    // hold set again and taken at the early edge that ends frame 6
++    enable(1, 1);
++    wait_video(7, 20);
++    check_status(4'b0001);
++    clear_status(4'b0001);
+     check_state();
 -    if (model.good_frames != good_frames || model.level_runs != 1 || model.sets.size() != 3)
 -      fail("model: a level update after the late frame");
 -    if (!model.context_main.grid_valid) fail("model: no compensation after the late frame");
-+    if (words_received != 400 + 3 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 3 * ZONES));
++
++    // CTRL cleared 4 cycles before the edge that ends the good frame 7, inside the span of about 2 to 7
++    // cycles in which the phase of the configuration handshake decides whether that edge takes a write.
++    // The edge takes both fields or neither, so the set is held or the levels are cleared, and no set is
++    // sent either way.
++    wait_video(7, 1079);
++    offers = link_offers;
++    good_frames = model.good_frames;
++    write_before_edge(REG_CTRL, 32'h0, 4);
++    wait_video(8, -1);
++    wait_pix(3000);
++    reg_read(REG_STATE, value);
++    if (!model.capture_open) fail("model: the CTRL write was not inside the capture window");
++    else model.settle_capture(value[0] == 1'b0);
++    $display("[%0t] the edge that ends frame 7 took CTRL %s", $realtime, value[0] ? "set, held" : "cleared");
++    check_state();
++    check_status(0);
++    wait_video(8, 30);
++    check_state();
++    if (link_offers != offers)
++      fail($sformatf("%0d link cycles with a word offered after CTRL was cleared at the edge", link_offers - offers));
++    if (model.good_frames != good_frames + 1) fail("model: frame 7 was not counted as good");
++    if (model.sets.size() != 3) fail($sformatf("model: %0d level sets after CTRL was cleared at the edge, expected 3", model.sets.size()));
    endtask
  
    // every register and table word, back-to-back transfers, write-one-to-clear
-@@ -1231,6 +1290,7 @@
+@@ -1231,6 +1402,7 @@
      int table_errors;
      address_list_t addresses;
      bit [31:0] patterns[$];
@@ -432,7 +611,7 @@
      bit [31:0] table_data[1792];
      bit [31:0] value;
      addresses = register_span(REG_ID, 12'h00F);
-@@ -1246,6 +1306,13 @@
+@@ -1246,6 +1418,13 @@
      end
      reg_write(REG_CTRL, 0);
  
@@ -446,3 +625,19 @@
      // every table word, written and read back with the request held high
      for (int i = 0; i < 1792; i++) begin
        table_data[i] = $urandom;
+@@ -1342,11 +1521,13 @@
+     finish_run();
+   end
+ 
+-  // watchdog, about 1.3 times the run's length
++  // watchdog, about 1.3 times the run's end at 75 MHz, and 2 ms for register_port, which ends near 0.8 ms.
++  // resets and frame_errors were given 120 ms instead of 80 ms when each gained a good frame for the hold
++  // cases and came to end near 92 and 89 ms.
+   initial begin
+     string name;
+     realtime limit;
+-    limit = 80ms;
++    limit = 120ms;
+     if ($value$plusargs("test=%s", name)) begin
+       if (name == "workload") limit = 60ms;
+       if (name == "register_port") limit = 2ms;
