@@ -38,5 +38,6 @@ synthesize -stages $stages {*}$like_args
 
 report_cell_usage
 report_checks -path_count 20
+report_estimate
 write_netlist -flat $netlist
 report_choices > $choices
