@@ -127,6 +127,17 @@ eco-timing-estimate: $(ECO_LAYOUT_STAMP)
 eco-difference: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
 	python3 eco/netlist_compare.py $(SLOW_CELL_LIB) $(SYNTH_DIR)/ldim.v $(ECO_SYNTH_DIR)/ldim.v | tee $(ECO_DIR)/difference.txt
 
+# the partial-product registers of the six spread-engine lanes, their cells and the logic in front of them
+# in the patched RTL's netlist against the base's; a report, for the reference's record
+.PHONY: eco-cones
+eco-cones: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
+	@echo "products of the base's synthesis:"
+	@$(SYNTH_PRODUCT_FORMS) $(SYNTH_DIR)/synth.log
+	@echo "products of the patched RTL's synthesis:"
+	@$(SYNTH_PRODUCT_FORMS) $(ECO_SYNTH_DIR)/synth.log
+	python3 eco/cone_compare.py $(SYNTH_DIR)/ldim.v $(ECO_SYNTH_DIR)/ldim.v \
+	    $(foreach lane,0 1 2 3 4 5,'g_lane\[$(lane)\]\.u_lane\.partial_') | tee $(ECO_DIR)/cones.txt
+
 # the change's final netlist against the patched RTL's, every register and macro input by simulation, the
 # spare flip-flops matched to the registers that they stand for; the sign-off's equivalence check is the proof
 .PHONY: eco-compare
