@@ -9,6 +9,8 @@ SYNTH_CHOICES = choices.txt
 SYNTH_FOLLOW_RUN = SYNTH_LIKE=$(1) $(SYNTH_RUN)
 # what a run given a record followed, from the log
 SYNTH_FOLLOW_SUMMARY = grep -E "FLOW-063"
+# a record of choices with the keys of a later run's record where they differ, for a trial
+SYNTH_REKEY = python3 tools/choices_rekey.py
 # the forms in which the products were built, with their area and the time of their latest input, from the log
 SYNTH_PRODUCT_FORMS = sh -c 'sed -n "/^Operators that were built whole/,/^Note:/p" "$$1" | grep "sum of product" | \
     sed "s/^ *\([0-9.]*\) *\([0-9.]*\) *[0-9.]* *[0-9]* bits, sum of product /\1 um2, inputs at \2 ns, /" | sort | uniq -c' --
