@@ -1478,6 +1478,16 @@ edited. The patched copy is synthesized with the base's synthesis script and
 settings, and that netlist is the reference of the change, to which the
 final netlist is proved equal.
 
+The base's synthesis writes a record of its choices beside its netlist: the
+form in which each operator was built, with the times, prices and loads that
+shaped it, and the polarity of each register. The record changes no byte of
+the base's netlist. The patched copy is synthesized following that record,
+so that its operators are built as the base's were wherever the synthesis
+finds the operator unchanged, and the equivalence check meets the same
+multiplier structures on both sides. An operator that the change of text
+gives another identity is built anew, and the synthesis log counts those
+that followed the record.
+
 No tool computes the metal change. It is derived from the difference between
 the reference netlist and the base's netlist, mapped by hand onto spare
 cells, and written as a readable script that finds every net, pin and spare

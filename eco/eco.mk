@@ -127,6 +127,19 @@ eco-timing-estimate: $(ECO_LAYOUT_STAMP)
 eco-difference: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
 	python3 eco/netlist_compare.py $(SLOW_CELL_LIB) $(SYNTH_DIR)/ldim.v $(ECO_SYNTH_DIR)/ldim.v | tee $(ECO_DIR)/difference.txt
 
+# trial: the patched RTL synthesized again, following the base's record with the keys of the operators
+# that the change of text renamed; a report only, whose netlist is not the reference
+ECO_REKEY_DIR = $(ECO_DIR)/rekey
+.PHONY: eco-rekey-trial
+eco-rekey-trial: $(ECO_SYNTH_STAMP)
+	rm -rf $(ECO_REKEY_DIR)
+	mkdir -p $(ECO_REKEY_DIR)
+	$(SYNTH_REKEY) $(ECO_BASE_CHOICES) $(ECO_SYNTH_DIR)/$(SYNTH_CHOICES) $(ECO_REKEY_DIR)/rekeyed_$(SYNTH_CHOICES)
+	$(call SYNTH_FOLLOW_RUN,$(ECO_REKEY_DIR)/rekeyed_$(SYNTH_CHOICES)) $(ECO_REKEY_DIR)/ldim.v $(ECO_REKEY_DIR)/stages \
+	    $(LAYOUT_SDC) $(ECO_RTL_FILES) > $(ECO_REKEY_DIR)/synth.log 2>&1 || (tail -20 $(ECO_REKEY_DIR)/synth.log; false)
+	$(SYNTH_FOLLOW_SUMMARY) $(ECO_REKEY_DIR)/synth.log
+	$(SYNTH_PRODUCT_FORMS) $(ECO_REKEY_DIR)/synth.log
+
 # the partial-product registers of the six spread-engine lanes, their cells and the logic in front of them
 # in the patched RTL's netlist against the base's; a report, for the reference's record
 .PHONY: eco-cones
