@@ -29,6 +29,7 @@ step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mu
 (
     step function-90 signoff run signoff/ldim.toml -D grade=90 --only design,bench --out build/signoff-function-90
     step eco-function sh -c "make --no-print-directory eco-source && signoff run signoff/eco/ldim.toml --only lock,design,bench --out build/signoff-eco-function"
+    step eco-bench-cases make --no-print-directory eco-bench-cases
     step reset-sim make --no-print-directory reset-sim
     step reset-sim-case make --no-print-directory reset-sim-case
     step sram-model make --no-print-directory sram-model
@@ -37,7 +38,7 @@ step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mu
 ) &
 wait
 
-for name in function function-90 eco-function flow scan-check scan-sim scan-sim-case reset-sim reset-sim-case sram-model sram-model-case bench-meetings-case; do
+for name in function function-90 eco-function eco-bench-cases flow scan-check scan-sim scan-sim-case reset-sim reset-sim-case sram-model sram-model-case bench-meetings-case; do
     result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
     echo "$result"
     if [[ $result == PASS* ]]; then
