@@ -10,7 +10,8 @@ of the power recovery (P1 to P3) and that of the spare-cell fabric and later
 metal-only changes (S1 to S7). Findings S1 to S3 and S7 bear on a metal-only
 change, and are covered by the runs of release 1.4, which makes one. The
 level hold of release 1.4 has findings of its own (E1 to E7, section "Level
-hold"). Each accepted finding changed the specification, and each is covered
+hold"), and the record of release 1.4 was read for faults in what it claims
+(R1 to R4, section "Release 1.4"). Each accepted finding changed the specification, and each is covered
 by a bench run, an assertion, a script or a sign-off check, named in the last
 column. The run names are those of ``design.json`` and
 ``doc/verification.rst``.
@@ -439,3 +440,59 @@ below changed the specification.
      - The patched bench lists the checks that the change alters (the ID and
        CTRL bit 1) and keeps every other one.
      - The test part of ``eco/level_hold.patch``, ``register_port`` run.
+
+Release 1.4
+-----------
+
+The record of release 1.4 (README, the closure and release records, the
+pending list, the change's sign-off configuration, the Makefile and CI) was
+read for claims that its runs do not carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The ``tool:`` row of the change's ``equiv`` blames the check, but the
+       reference was synthesized without the base's record of choices, the
+       synthesis tool's own means of building a small change of the text as
+       the earlier run built it. The row does not show that the project's
+       tools and settings cannot serve the design.
+     - serious
+     - The base's synthesis writes its record of choices, and the patched RTL
+       is synthesized following it. Where points stay undecided, at most two
+       further attempts are made, each read from the check's list of points,
+       and the row gives the new count and what was tried.
+     - The change's ``equiv`` at both grades, the reference trials and the
+       whole sign-off with ``--record`` (run ``28_release_1_4_1``), and the
+       base's final DEF rebuilt byte for byte with the record written.
+   * - R2
+     - The release runs of release 1.4 ran on a commit that lacked the
+       change's record rows, so ``record`` failed there for a reason that
+       the release could not show.
+     - minor
+     - The record rows of all four configurations are committed before the
+       release commit, and the release run goes on that commit.
+     - Run ``28_release_1_4_1``.
+   * - R3
+     - Beside three other runs the change's ``equiv`` ran out of time (44
+       points against 18), so its verdict depended on the load.
+     - minor
+     - The change's configuration takes a patience of 8, twice the earlier
+       one.
+     - The change's ``equiv`` in the record runs and release runs of run
+       ``28_release_1_4_1``, beside other runs.
+   * - R4
+     - Four hold cases were listed as untested, and ``resets`` ended at 77 of
+       its 80 ms watchdog, so a slower simulator could fail it.
+     - minor
+     - The patched bench adds the four cases, each seen to fail on a faulty
+       copy of the patched RTL, and gives ``resets`` and ``frame_errors``
+       the margin of ``workload``.
+     - Patched bench, ``resets`` and ``frame_errors`` runs, and ``make
+       eco-bench-cases``.
