@@ -152,6 +152,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-check-scan || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-xor || status=1; \
+	$(MAKE) --no-print-directory eco-bench-cases || status=1; \
 	pids=""; \
 	for run in $(SIGNOFF_RUNS); do \
 	    config=$${run%%:*}; rest=$${run#*:}; grade=$${rest%%:*}; out=$${rest#*:}; \
