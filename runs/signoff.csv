@@ -47,7 +47,7 @@ ldim-eco,own_power_mw,29.0041
 ldim-eco,period_ns,13.333
 ldim-eco,power_mw,61.0041
 ldim-eco,setup_slack_ns,2.45381
-ldim-eco,synth_cells,22805
+ldim-eco,synth_cells,22773
 ldim-eco,timed_endpoints,23412
 ldim-eco,wire_length_um,2.27792e+06
 ldim-eco-90,bench_grid_row_cycles,5428
@@ -64,6 +64,6 @@ ldim-eco-90,own_power_mw,34.493
 ldim-eco-90,period_ns,11.111
 ldim-eco-90,power_mw,66.493
 ldim-eco-90,setup_slack_ns,0.231815
-ldim-eco-90,synth_cells,22805
+ldim-eco-90,synth_cells,22773
 ldim-eco-90,timed_endpoints,23412
 ldim-eco-90,wire_length_um,2.27792e+06
