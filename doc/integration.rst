@@ -1332,6 +1332,10 @@ script lists, holding every other net, and ``eco/splice_nets.py`` writes them
 into the start DEF. The change needs its own sign-off configuration, a
 ``ldim.toml`` in a folder of its own with the same included limits, a
 ``[frozen]`` table that starts from revision 0x02's DEF, and its own goals.
+Its reference is the doubly patched RTL synthesized following the base's
+record of choices, which every synthesis of the base writes beside its
+netlist, as ``make eco-synth`` does for revision 0x02. The record must come
+from the same version of the synthesis tool.
 
 Timing
 ------

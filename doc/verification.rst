@@ -692,7 +692,8 @@ both grades' periods, in 162 s of simulation at 75 MHz and 149 s at 90 MHz
 (released bench on the base: 131 s and 128 s). With the four later cases the
 bench passed at both grades (``signoff run signoff/eco/ldim.toml --only
 design,bench``) in 168 s of simulation at 75 MHz and 144 s at 90 MHz, with the
-two grades run side by side. ``resets`` had ended at 77 of its 80 ms, so it
+two grades run side by side, and in the whole sign-off of run
+``28_release_1_4_1`` in 152 s at 75 MHz and 141 s at 90 MHz. ``resets`` had ended at 77 of its 80 ms, so it
 and ``frame_errors`` were given 120 ms, about 1.3 times their new end at
 75 MHz as for ``workload``.
 
@@ -779,8 +780,10 @@ change's own sign-off, with the bars of the base.
      - 14 of 20 caught
 
 The change's sign-off measured 98.6% of lines and 98.7% of branches, and 28
-of 30 mutants caught, 18 of 20 in control logic, at both grades. The
-survivors are those of the base in the table above. The drawn mutant of the
+of 30 mutants caught, 18 of 20 in control logic, at both grades (run
+``26_eco_closure``), and the same with the four later hold cases (run
+``28_release_1_4_1``, whole sign-off with ``--record``). The survivors are
+those of the base in the table above. The drawn mutant of the
 new decision, ``!(hold && levels_valid)`` stuck at 1 so that ``hold`` is
 ignored, is caught by ``resets``.
 
