@@ -185,6 +185,51 @@ The layout, its timing, power and area are those of release 1.4, so only
 ``synth_cells`` moved in ``runs/signoff.csv`` (commit 52b928c). The base's
 rows stand as release 1.3 recorded them.
 
+Release runs
+------------
+
+The release commit is 52b928c, whose record rows are those above. A clean
+checkout of it, with an empty build folder, ran ``make signoff
+SIGNOFF_ARGS=--release`` once, on 15 cores, beside the work folder's
+equivalence run in its first 20 minutes and a CI run in its last half hour. It took 9,594 s (2 h 40 min). It rebuilt both final DEFs and
+the change's GDS byte for byte::
+
+   2c9f493ae7cf46b64f9c359545edfd3043078520e77929bb8ffc325c7fd35a0d  build/flow/final/ldim.def
+   611bc0e23f4d9849d60489e486606996b551cc27c838e983c821be807e6500c0  build/eco/final/ldim.def
+   fb75df66629b928c7409f4b9ab1747dda7a0aebf00205bda881e0829e01214b1  build/eco/final/ldim.gds
+
+and the change's synthesis followed the base's record as in the work folder::
+
+   Note: [FLOW-063] 111 of 112 operators are built as the file of -like tells
+
+Every own check passed: the base's scan chains and hold-buffer share, the
+reset simulation on the RTL and the routed netlist, the scan shift of all
+eight chains, the floorplan check of the placed and final layouts, the IR
+feed points, and for the change ``make eco-compare`` (0 differ of 4,786),
+``eco-check-scan``, ``eco-check-floorplan`` (90,170 of 90,170 base cells
+kept), ``eco-xor`` (8 of 48 layers differ, all between mcon and met4) and
+``eco-bench-cases`` (each of the four cases failed on its faulty copy). The
+release runs of the four configurations ended::
+
+   SIGNOFF PASS ldim: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ldim-90: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL ldim-eco (not signed off): 29 passed; failed: equiv; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL ldim-eco-90 (not signed off): 29 passed; failed: equiv; not applicable: lock, rebuilt, levels, faults
+
+   ERROR equiv        5 of 6 items passed, 2982 s
+           error registers: 6 of 4776 registers' next states are undecided: u_spread_engine.g_lane[2].u_lane.partial_high[10], ...
+
+``record`` passed in all four, 19 of 19 items each. The change fails only on
+``equiv``, at the same 6 points as the record runs: a release run takes no
+pending row, so the ``tool:`` row does not hold the check open there.
+Release 1.4.1's target of four SIGNOFF PASS lines is therefore missed for
+``ldim-eco`` and ``ldim-eco-90``. Coverage (98.6% and 98.7%) and mutants (28
+of 30, 18 of 20) of the patched RTL passed at both grades. After the
+sign-offs the clock reports of both revisions on their sign-offs' extraction
+passed at every corner in both modes, and the hand-off views of both
+revisions were written and read back with every part passing. ``lock`` is
+not applicable in a checkout that stands alone.
+
 CI
 --
 
@@ -192,4 +237,7 @@ A clean clone of commit 8b98ef6 ran ``.ci/run`` with an empty HOME, beside
 the work folder's rebuild and then the two record runs, at a load of about
 30, and ended with ``12 passed, 0 failed`` in 911 s. Commit dbc2f7d added
 ``make eco-bench-cases`` as a thirteenth step, in the group that runs beside
-the mutants.
+the mutants. A clean clone of commit 856bda2, which holds every file that CI
+reads at the release, ran it beside the change's release runs at a load of
+about 12 and ended with ``13 passed, 0 failed`` in 1,025 s (17 min 5 s);
+``eco-bench-cases`` took 370 s.

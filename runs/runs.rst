@@ -289,3 +289,12 @@ this file give the cause and fix of each.
      - 0
      - 351,704
      - ``27_release_1_4``
+   * - release 1.4.1 (52b928c): the change's reference following the base's record of choices, four more hold cases in the patched bench, record runs of the change at both grades, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, CI
+     - GDS, base DEF and change DEF equal byte for byte; SIGNOFF PASS ldim and ldim-90 (29 passed); SIGNOFF FAIL ldim-eco and ldim-eco-90 (29 passed, ``equiv`` failed on 6 points, 18 in release 1.4); CI 13 passed in 17 min 5 s under load
+     - +2.454 (75 MHz), +0.232 (90 MHz)
+     - 0
+     - +0.118
+     - 
+     - 0
+     - 351,704
+     - ``28_release_1_4_1``
