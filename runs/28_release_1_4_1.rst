@@ -34,27 +34,30 @@ the register file.
 
    * - Netlist
      - Cells
-     - Products 12 x 8 of lanes 2, 4, 5 (high byte) in radix-4 digits
+     - The three products that the base built in radix-4 digits
      - Sign-off ``equiv``, undecided next states
    * - Base (revision 0x01)
      - 22,693
-     - 3 of 3
+     - radix-4 digits, 2,008.9 um2 each
      - no check
    * - Reference of release 1.4, a fresh synthesis
      - 22,813
-     - none
+     - two in radix-4 digits at 1,953.1 um2, one in AND rows
      - 18, lanes 2, 4 and 5, bits 9 to 14 (44 on a loaded machine)
    * - Reference of release 1.4.1, following the record
      - 22,781
-     - lanes 4 and 5
+     - two as the base's (lanes 4 and 5), lane 2 in AND rows
      - 6, lane 2, bits 9 to 14
    * - Trial: the record with that operator's line re-keyed
      - 22,813
-     - 3 of 3, lane 2 shaped anew
+     - two as the base's, lane 2 in radix-4 digits at 2,082.0 um2
      - 7, lane 2, bits 9 to 15
 
 The cell counts are the synthesis's own (FLOW-040). The sign-off counts the
 reference at 22,773 cells (``synth_cells``), against 22,805 in release 1.4.
+The forms and areas are those that the synthesis logs for each product; the
+fresh synthesis was run again with the present script to read them, and gave
+release 1.4's reference byte for byte.
 
 All 240 partial-product registers of the six lanes keep the base's cell
 (``sky130_fd_sc_hd__dfxtp_1``) in both references. The logic in front of them
