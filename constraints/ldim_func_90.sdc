@@ -65,12 +65,16 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # crossings between cfg_clk and pix_clk
-# configuration crosses as held data behind a synchronized toggle. The data must settle within one pix_clk
-# period, so it is stable when the toggle arrives. Hold has no meaning between unrelated clocks.
+# configuration crosses in a four-phase handshake. Its held words are loaded where the request rises and
+# taken only once the request has passed a two-stage synchronizer, so they must settle within one pix_clk
+# period. The request, and the acknowledge of the status handshake below, keep the same bound, so each
+# handshake's latency stays as designed. Hold has no meaning between unrelated clocks.
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
-# error toggles and held status from the pixel domain are bounded by the source period, so that a toggle is
-# never overtaken by the next one. No hold check, as above.
+# status and errors cross in a second four-phase handshake, held where its request rises and taken after
+# the synchronized request. The bound is the shorter pix_clk period, well inside the two cfg_clk cycles of
+# that synchronizer, so the held words are stable when they are taken. The request, and the acknowledge of
+# the configuration handshake, keep the same bound. No hold check, as above.
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
 
