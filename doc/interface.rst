@@ -194,9 +194,10 @@ Video ports
 -----------
 
 The video ports have no backpressure. The input timing, the frame checks and
-the output are specified in ``plan.rst``. While ``pix_rst_n`` is asserted and
-until its release has been synchronized, ``vout_de``, the syncs and
-``vout_data`` are 0.
+the output are specified in ``plan.rst``. While ``pix_rst_n`` is asserted,
+``vout_de``, the syncs and ``vout_data`` are 0. After the release the outputs
+carry the inputs sampled from the third rising edge of ``pix_clk`` on, 12
+clocks late, and are 0 before.
 
 Register port
 -------------
@@ -206,9 +207,10 @@ The register port is word addressed. A transfer starts at a rising edge of
 in the cycle before. The requester holds ``cfg_req``, ``cfg_we``, ``cfg_addr``
 and ``cfg_wdata`` until it sees ``cfg_ack``. The block drives ``cfg_ack`` high
 for exactly one cycle, which starts at the first edge after the start for a
-register and at the third edge after the start for a table word. ``cfg_rdata``
-carries the read data in that cycle and is 0 in every other cycle. A write has
-taken effect by the edge that raises ``cfg_ack``.
+register and at the third edge after the start for a table word. In that
+cycle ``cfg_rdata`` carries the read data of a read and is 0 for a write. It
+is 0 in every other cycle. A write has taken effect by the edge that raises
+``cfg_ack``.
 
 Because the block ignores ``cfg_req`` in the cycle after ``cfg_ack``, a
 requester that sees ``cfg_ack`` one edge late never repeats a transfer, and
@@ -216,7 +218,9 @@ back-to-back transfers take at least two cycles each.
 
 While ``cfg_rst_n`` is asserted and until its release has been synchronized,
 no transfer starts and ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` are 0. A
-request that is held across the release starts at the first edge after it.
+request that is held across the release starts at the third rising edge of
+``cfg_clk`` after the release, or at the fourth if the release falls on an
+edge.
 
 Register map
 ------------
@@ -291,13 +295,15 @@ nor table windows read as 0, ignore writes, and are acknowledged as registers.
      - FRAMES
      - RO
      - 0x0000_0000
-     - bits 15:0 error-free frames measured, 31:16 skipped level sets
+     - bits 15:0 error-free frames, whether or not ``enable`` is set, 31:16
+       skipped level sets
    * - 0x00C
      - STATE
      - RO
      - 0x0000_0000
      - bit 0 ``enable`` taken, 1 levels valid, 2 grid valid, 3 newest bank,
-       4 streamer busy
+       4 streamer busy (from the start of a set until its last zone has
+       entered the FIFO)
    * - 0x00D
      - ROW_CYCLES
      - RO
@@ -331,10 +337,13 @@ as ``{30'b0, hold, enable}`` in revision 0x02. In revision 0x01 bit 1 is
 unused, so it reads as 0 and ignores writes.
 
 FRAMES, STATE and ROW_CYCLES are copies of pixel-domain state, at most 2 us old.
-The FRAMES counters and ROW_CYCLES return to 0 on a pixel-domain reset. The
-counters wrap at 65,535.
+After a ``cfg_rst_n`` release they read 0 until the next copy, which comes
+within 2 us. The FRAMES counters, STATE and ROW_CYCLES return to 0 on a
+pixel-domain reset. The newest bank is then bank 0, so the first level run
+writes bank 1. The counters wrap at 65,535.
 
 ``cfg_irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
+Outside resets, a frame error sets its STATUS bit within 2 us.
 
 Coefficient words 507 to 511 of each table are not used by the engine but can
 be written and read. Table contents are undefined after power-up and are kept
@@ -390,16 +399,19 @@ clears the levels and the grid whatever ``hold`` says.
    * - ``pix_rst_n`` alone with ``hold`` set
      - CTRL keeps both bits. The pixel domain's copy of the configuration is
        at reset values, ``hold`` clear, until the first vertical sync after the
-       release (V1) takes the registers again. The levels are invalid after
+       release (V1) takes the registers again. A V1 less than 1 us after the
+       release may take the reset values. The levels are invalid after
        the reset, so ``hold`` has no effect on the first level run. As in
        revision 0x01, the frame from V1 to V2 is measured and, if error-free,
        its set is computed with the spatial filter only and sent. From V3 on,
        while ``hold`` stays set, no level run starts and that set is held.
    * - ``cfg_rst_n`` alone with ``hold`` set
      - CTRL returns to 0, so ``hold`` and ``enable`` both clear. The reset
-       values are taken by the pixel domain at a vertical sync as a register
-       write is. From that sync the levels and the grid are invalid, the output
-       is at unity gain from the frame after it, and no set is sent. Software
+       values count as a register write acknowledged at the fourth rising
+       edge of ``cfg_clk`` after the release, and the pixel domain takes them
+       at a vertical sync as it takes such a write. From that sync the levels
+       and the grid are invalid, the output is at unity gain from the frame
+       after it, and no set is sent. Software
        sets ``enable``, and ``hold`` where wanted, again. The first set is then
        computed before any hold applies.
    * - ``led_rst_n`` alone with ``hold`` set
@@ -431,7 +443,8 @@ Where requests meet
      - A write acknowledged at least 24 ``cfg_clk`` cycles before the leading
        edge is taken there. One acknowledged after it is not. Otherwise the
        order is free, and the write is taken at that edge or the next, with all
-       its fields together.
+       its fields together. An edge that takes a write takes every write
+       acknowledged before it.
    * - An error event and a write of 1 to clear its STATUS bit in one cycle
      - The bit stays set.
    * - A reset of one domain and a handshake in flight

@@ -116,9 +116,9 @@ clock before. Horizontal sync is passed through and not otherwise used.
      - at most 1,500,000 clocks
 
 Blanking shorter than these minimums is not supported. The syncs and DE still
-follow at the fixed latency, but the output data of the following frame is
-undefined. The first frame after the next correct vertical blanking is correct
-again.
+follow at the fixed latency, but the output data is undefined up to the next
+correct vertical blanking. The level set of a frame with such blanking is
+undefined as well, and the temporal filter carries it into later sets.
 
 The outputs ``vout_de``, ``vout_hsync``, ``vout_vsync`` and ``vout_data`` are the
 inputs delayed by exactly 12 clocks. The latency does not depend on data,
@@ -198,10 +198,14 @@ level unit chooses its target bank at its start:
 A completed set is pending until the streamer starts it. When the streamer is
 idle and a set is pending, it starts at zone 0 of the newest bank and sends
 zones 0 to 575 in order, one ``{zone, level}`` word each, at the pace that the
-FIFO and the driver allow. It never starts a set in the middle. When a set
-completes while another is still pending, the older pending set is skipped and
-the skip counter (FRAMES register) is incremented. The driver therefore never
-receives a mixed set or sets out of order.
+FIFO and the driver allow. It never starts a set in the middle. No set starts
+while the level unit runs, so after a link release during a level run the set
+that the run completes is sent in place of the set that was newest at the
+release. When a set completes while another is still pending, the older
+pending set is skipped and the skip counter (FRAMES register) is incremented.
+Only a set that no stream has started counts, so the newest set that a link
+reset has sent again (section "Start-up and reset") is replaced without a
+count. The driver therefore never receives a mixed set or sets out of order.
 
 When ``enable`` is clear in the configuration taken at a vertical sync, the
 levels are marked invalid, any pending set is dropped without counting it, and
@@ -267,8 +271,11 @@ blanking sequence:
    fetching line 0. If the levels are invalid, the grid is marked invalid.
 
 The whole sequence ends within 22,000 clocks of the leading edge, inside the
-shortest supported vertical blanking. In revision 0x02, step 2 also needs
-``hold`` clear or the levels invalid (section "Revision 0x02: level hold").
+shortest supported vertical blanking. A leading edge while the sequence runs
+ends a frame without lines and is an early vertical sync. A level run in
+progress completes whole, and the sequence starts again for the new edge. In
+revision 0x02, step 2 also needs ``hold`` clear or the levels invalid (section
+"Revision 0x02: level hold").
 
 During the frame, grid row r for r = 3 to 107 starts at the first active clock
 of line 10r - 15 and must end before the last active clock of line 10r - 6.
@@ -333,8 +340,9 @@ Frame checks
 ------------
 
 The video timing unit checks the frame from the first vertical sync leading
-edge after a pixel-domain reset. Each error sets its sticky bit in STATUS
-(``interface.rst``).
+edge after a pixel-domain reset. ``vin_vsync`` counts as low before the
+release, so a release while it is high gives a leading edge (V1). Each error
+sets its sticky bit in STATUS (``interface.rst``).
 
 .. list-table:: Frame errors
    :header-rows: 1
@@ -377,7 +385,7 @@ leading edge, so that the levels, the grid and the pixels of one frame all use
 one set. The registers stay in the ``cfg_clk`` domain. A four-phase request and
 acknowledge handshake copies the whole register set to the pixel domain over
 and over, whether or not it has changed, so a pixel-domain reset is followed by
-a fresh copy within a few cycles.
+a fresh copy within 1 us.
 
 A register write that is acknowledged at least 24 ``cfg_clk`` cycles before a
 vertical sync leading edge is in the set taken there. A write acknowledged after
@@ -425,7 +433,8 @@ synchronizer.
    * - ``led_rst_n``
      - ``led_valid`` low, FIFO cleared, the streamer stopped.
      - After release the streamer sends the newest complete set again from
-       zone 0.
+       zone 0 while the levels are valid. Otherwise nothing is sent, also when
+       the reset cut off a set that an ``enable`` clear had left to complete.
 
 Until the first error-free frame with ``enable`` set has been measured, the
 pixel path applies unity gain at the same latency and the streamer sends
@@ -1451,9 +1460,9 @@ Resets
 no reset and takes the reset value at the first request after the release,
 at least 15 ``cfg_clk`` cycles later. The pixel domain then takes it at a
 vertical sync, as it takes any write. ``pix_rst_n`` clears the pending and
-active copies. The pending copy is refreshed within a few cycles, and the
-active copy stays 0 until the next vertical sync takes it, so ``hold`` acts
-again from that edge. The levels are invalid after a pixel reset, so the first
+active copies. The pending copy is refreshed within 1 us, and the active
+copy stays 0 until the next vertical sync takes it, so ``hold`` acts again
+from that edge. The levels are invalid after a pixel reset, so the first
 level run is made whatever ``hold`` says. ``led_rst_n`` reaches none of the
 four registers. The streamer restarts at zone 0 of the newest set, which is
 the held set while the levels are held. The outcomes at the ports are given in

@@ -260,24 +260,9 @@ Where the specification leaves a point open, the model takes the reading below.
 
 - A transfer starts at the rising edge that samples ``cfg_req`` high, and the
   ``cfg_ack`` cycle of a register starts at the next rising edge.
-- FRAMES counts every error-free frame, whether or not ``enable`` was set.
-- After a reset the newest level bank is bank 0, so the first set is written to
-  bank 1.
-- After a link reset the newest set is sent again only while the levels are
-  valid.
 - The missing timer runs from the first leading edge after a pixel reset.
-- A reset release takes two clocks through its synchronizer. A register
-  request held across a ``cfg_rst_n`` release therefore starts at the third
-  rising edge of ``cfg_clk`` after it.
-- No stream starts in a clock in which the level unit starts or runs. The level
-  unit starts two clocks after the clock that samples the leading edge, so a
-  link release synchronized in that clock leaves the held set pending, and the
-  new set supersedes it.
 - The frame in which a table is written while ``enable`` is set may show any
   grid from the write on, and its pixels are not compared from there.
-- A second leading edge within 22,000 clocks of the one before, while the
-  blanking sequence still runs, is not specified. The duplicate vertical sync
-  of the ``frame_errors`` run comes 23,000 clocks after the one before.
 
 Run time
 --------
