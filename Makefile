@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include eco/mend.mk
 include eco/eco.mk
 include eco/checks.mk
 
@@ -120,15 +121,21 @@ check-handoff-case:
 # the testbench must fail with a link release moved before the level unit's start and with every STATUS
 # clear moved after its event
 .PHONY: bench-meetings-case
-bench-meetings-case:
+bench-meetings-case: $(MEND_SOURCE_STAMP)
 	BENCH_BUILD="$(BENCH_BUILD_RUN)" tests/cases/bench_meetings_missed.sh $(BUILD)
+
+# the mended testbench must fail on a copy of the mended RTL that counts a resent set as skipped
+.PHONY: bench-resend-case
+bench-resend-case: $(MEND_SOURCE_STAMP)
+	BENCH_BUILD="$(BENCH_BUILD_RUN)" tests/cases/bench_resend_counted.sh $(BUILD)
 
 # the level rebuilt from clean layout folders to GDS, revision 0x02 made on it, the layout's own checks of
 # both, the whole sign-off of each grade of the base and of the change, the clock reports on the sign-offs'
 # extraction, and the hand-off views of both revisions, read back. Every step runs whatever an earlier one
 # gave, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv, the
 # record of the main figures, for a commit. The four sign-offs run side by side, each on SIGNOFF_JOBS cores,
-# except when they record, because each writes that file.
+# except when they record, because each writes that file. The base's own checks judge the frozen database
+# that both metal changes stand on; revision 0x01 is handed off from the mend, revision 0x02 from the change.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS = signoff/ldim.toml::signoff signoff/ldim.toml:90:signoff-90 \
     signoff/eco/ldim.toml::signoff-eco signoff/eco/ldim.toml:90:signoff-eco-90
@@ -136,9 +143,10 @@ SIGNOFF_RUNS = signoff/ldim.toml::signoff signoff/ldim.toml:90:signoff-90 \
 signoff:
 	rm -rf $(MACRO_DIR) $(SYNTH_DIR)/stamp.* $(SYNTH_DIR)/stages $(FINAL_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs \
 	    $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/cts.* \
-	    $(FLOW_DIR)/grt.* $(FLOW_DIR)/route.* $(FLOW_DIR)/eco.* $(ECO_DIR) $(BUILD)/signoff $(BUILD)/signoff-90 \
+	    $(FLOW_DIR)/grt.* $(FLOW_DIR)/route.* $(FLOW_DIR)/eco.* $(MEND_DIR) $(ECO_DIR) $(BUILD)/signoff $(BUILD)/signoff-90 \
 	    $(BUILD)/signoff-eco $(BUILD)/signoff-eco-90
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory mend-synth mend-finish
 	$(MAKE) --no-print-directory eco-synth eco-finish
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
@@ -148,6 +156,14 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
+	$(MAKE) --no-print-directory mend-compare || status=1; \
+	$(MAKE) --no-print-directory mend-check-scan || status=1; \
+	$(MAKE) --no-print-directory mend-check-hold || status=1; \
+	$(MAKE) --no-print-directory mend-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory mend-xor || status=1; \
+	$(MAKE) --no-print-directory mend-reset-sim || status=1; \
+	$(MAKE) --no-print-directory mend-scan-sim || status=1; \
+	$(MAKE) --no-print-directory bench-resend-case || status=1; \
 	$(MAKE) --no-print-directory eco-compare || status=1; \
 	$(MAKE) --no-print-directory eco-check-scan || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
@@ -162,10 +178,10 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for run in $(SIGNOFF_RUNS); do tail -n 3 $(BUILD)/$${run##*:}.log; done; \
-	$(MAKE) --no-print-directory report-clocks || status=1; \
+	$(MAKE) --no-print-directory mend-report-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-report-clocks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory check-handoff || status=1; \
+	$(MAKE) --no-print-directory mend-handoff || status=1; \
+	$(MAKE) --no-print-directory mend-check-handoff || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	$(MAKE) --no-print-directory eco-check-handoff || status=1; \
 	exit $$status

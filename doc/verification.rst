@@ -149,8 +149,12 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        39 coefficient words and the whole curve (now the identity curve) are
        written while the engine computes grid row 52, which reads those
        coefficient words. ``led_rst_n`` is held across the end of that frame
-       and released in the clock in which the level unit starts. The next frame
-       is late at its 1,081st line and ends there.
+       and released in the clock in which the level unit starts. In each of the
+       next two frames the newest set has been received whole, and
+       ``led_rst_n`` is held across the level run, from 993 clocks before the
+       leading edge to 6,362 after it, then from 1,470 before to 3,412 after,
+       inside the run. The frame after them is late at its 1,081st line and
+       ends there.
      - The set resent from zone 0 after the link reset. The held read
        acknowledged at the fourth rising edge after the release. Registers at
        reset values and tables kept after the register reset. ``led_valid``
@@ -160,9 +164,12 @@ The runs are listed in ``design.json`` and selected with ``+test=``.
        pixel from before the short pixel reset appears after it. The frame that
        follows the measured frame is compensated with the settings in the
        registers, not their reset values. The frame after the table writes exact
-       with the new tables. The set held at the link release skipped and the new
-       set sent. The late bit alone from the late frame, and no level update
-       after it.
+       with the new tables. The set held at the link release is not counted as
+       skipped, because it had been sent whole, and the new set is sent. After
+       each link reset across a level run the new set is received whole, and
+       FRAMES[31:16], read through the register port 300 clocks later, equals
+       its value before the reset. The late bit alone from the late frame, and
+       no level update after it.
      - "Start-up and reset", "Where requests meet", R4, R5, A1, A2
    * - ``register_port``
      - Every register and eight unused addresses read at reset, then written
@@ -227,10 +234,18 @@ driven by one run and checked against the model.
      - ``resets``
      - The release goes in one clock after the edge that samples the leading
        edge, and so reaches the sequencer in the clock of the level start. The
-       held set is not started, the new set supersedes it and is counted as
+       held set is not started again and the new set replaces it. The held set
+       had been sent whole before the link reset and is not counted as
        skipped. The case ``tests/cases/bench_meetings_missed.sh`` moves the
        release one clock earlier and the clears after their events, and both
        runs then fail.
+   * - A link reset across a level run, after the newest set was received
+       whole
+     - ``resets``
+     - FRAMES[31:16] is unchanged once the new set has been received. The case
+       ``tests/cases/bench_resend_counted.sh`` restores the count on
+       ``set_pending`` in a copy of the mended RTL, and the run then fails at
+       both link resets.
 
 Figures
 -------
@@ -535,15 +550,36 @@ Not covered
 - The testbench's own runs on the synthesized and routed netlists beyond the
   sign-off's gate-level check, which passed on the layout of ba7e776.
 
+Skip count mend
+---------------
+
+``rtl/`` and ``tb/`` hold the sources of the released base, from which make
+rebuilds the frozen database. Revision 0x01 as it is handed off carries the
+skip count mend of ``eco/skip_count.patch``, which changes the sequencer, the
+model and the testbench in the copy that make builds under ``build/mend/``.
+The model keeps a resend, the newest set made pending again by a link reset
+after a stream had started it, apart from a set that no stream has started,
+and counts only the latter as skipped. The ``ldim`` configurations of both
+grades, CI and the case scripts run the mended bench on the mended RTL. On
+the released RTL the mended bench fails in ``resets``, where FRAMES reads
+0x0001_0002 for 0x0000_0002 after the link release at the level start.
+
+The two link resets across a level run add two good frames to ``resets``, so
+that run takes about 6.9 M cycles for 4.67 M, and its watchdog was raised
+from 80 ms to 120 ms, about 1.3 times its end, as the other runs have. The
+third window of the report that led to the mend (asserted 2,288 clocks after
+the edge and released 5,612 after it) is not simulated, to save a frame.
+
 Revision 0x02
 -------------
 
 Revision 0x02 is verified with the testbench and the model as patched by
-``eco/level_hold.patch``, in the copy that make builds under ``build/eco/``.
+``eco/skip_count.patch`` and then ``eco/level_hold.patch``, in the copy that
+make builds under ``build/eco/``.
 The patched model takes ``hold`` with the rest of the configuration at each
 leading edge and takes the decision of *Cleobury-LDIM specification*, section
 "Revision 0x02: level hold". CI applies the patch and runs the patched bench
-on every landing, beside the released bench on the released RTL.
+on every landing, beside the mended bench on the mended RTL.
 
 Patched testbench
 ~~~~~~~~~~~~~~~~~

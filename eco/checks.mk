@@ -4,8 +4,9 @@ ECO_FINAL_DIR ?= $(BUILD)/eco/final
 ECO_DEF ?= $(ECO_FINAL_DIR)/ldim.def
 ECO_GDS ?= $(ECO_FINAL_DIR)/ldim.gds
 ECO_SIGNOFF_PARASITICS ?= $(BUILD)/signoff-eco/parasitics
-# the four spare flip-flops that hold the hold bit (eco/level_hold.tcl), as the change's [frozen] table lists them
-ECO_FLOPS ?= spare_g17_dfr0 spare_g16_dfx0 spare_g16_dfr0 spare_g15_dfr0
+# the four spare flip-flops that hold the hold bit (eco/level_hold.tcl), as the change's [frozen] table lists
+# them, and the mend's (eco/skip_count.tcl)
+ECO_FLOPS ?= spare_g17_dfr0 spare_g16_dfx0 spare_g16_dfr0 spare_g15_dfr0 spare_g23_dfr0
 ECO_CHECK_DIR ?= $(BUILD)/eco-checks
 ECO_CASES_DIR ?= $(ECO_CHECK_DIR)/cases
 ECO_XOR_THREADS ?= 4

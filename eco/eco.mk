@@ -1,11 +1,11 @@
-# revision 0x02: the level hold, made in metal alone on the released base
+# revision 0x02: the level hold, made in metal alone on the mended base (eco/mend.mk)
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE_DIR = $(ECO_DIR)/source
 ECO_PATCH = eco/level_hold.patch
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(RTL_FILES))
 
-# the released RTL and testbench, copied and patched
-ECO_SOURCE_KEY := $(call content_key,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v))
+# the released RTL and testbench, copied and patched with the mend and then the change
+ECO_SOURCE_KEY := $(call content_key,$(MEND_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v))
 ECO_SOURCE_STAMP = $(ECO_SOURCE_DIR)/stamp.$(ECO_SOURCE_KEY)
 
 .PHONY: eco-source
@@ -15,6 +15,7 @@ $(ECO_SOURCE_STAMP):
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)
 	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < $(MEND_PATCH)
 	patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
@@ -38,19 +39,19 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP) $(MACROS_STAMP) $(SYNTH_STAMP)
 	$(SYNTH_FOLLOW_SUMMARY) $(ECO_SYNTH_DIR)/synth.log || (echo "the record of choices was not followed"; false)
 	touch $@
 
-# the change on the base's final DEF: spares wired in, the touched nets routed with every other net held
+# the change on the mended final DEF: spares wired in, the touched nets routed with every other net held
 ECO_LAYOUT_DIR = $(ECO_DIR)/layout
-ECO_LAYOUT_KEY := $(call content_key,eco/level_hold.tcl eco/route_touched.tcl eco/splice_nets.py $(FINISH_STAMP))
+ECO_LAYOUT_KEY := $(call content_key,eco/level_hold.tcl eco/route_touched.tcl eco/splice_nets.py $(MEND_FINISH_STAMP))
 ECO_LAYOUT_STAMP = $(ECO_LAYOUT_DIR)/stamp.$(ECO_LAYOUT_KEY)
 ECO_LAYOUT_ENV = MACRO_LEFS="$(MACRO_LEFS)" WORK_DIR=$(abspath $(ECO_LAYOUT_DIR))
 
 .PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT_STAMP)
 
-$(ECO_LAYOUT_STAMP): $(FINISH_STAMP)
+$(ECO_LAYOUT_STAMP): $(MEND_FINISH_STAMP)
 	rm -rf $(ECO_LAYOUT_DIR)
 	mkdir -p $(ECO_LAYOUT_DIR)
-	$(ECO_LAYOUT_ENV) BASE_DEF=$(FINAL_DIR)/ldim.def $(PNR_RUN) eco/level_hold.tcl > $(ECO_LAYOUT_DIR)/edit.log 2>&1 || \
+	$(ECO_LAYOUT_ENV) BASE_DEF=$(MEND_FINAL_DIR)/ldim.def $(PNR_RUN) eco/level_hold.tcl > $(ECO_LAYOUT_DIR)/edit.log 2>&1 || \
 	    (tail -20 $(ECO_LAYOUT_DIR)/edit.log; false)
 	grep -E "^spare|touched" $(ECO_LAYOUT_DIR)/edit.log
 	$(ECO_LAYOUT_ENV) DEF=$(ECO_LAYOUT_DIR)/edited.def NETS=$(ECO_LAYOUT_DIR)/touched_nets.txt \
@@ -58,7 +59,7 @@ $(ECO_LAYOUT_STAMP): $(FINISH_STAMP)
 	$(ECO_ROUTE_SUMMARY) $(ECO_LAYOUT_DIR)/route.log
 	$(ECO_ANTENNA_CLEAN) $(ECO_LAYOUT_DIR)/route.log || (echo "antenna violations on the routed nets"; false)
 	test ! -s $(ECO_LAYOUT_DIR)/route_drc.rpt || (echo "the router left violations"; head $(ECO_LAYOUT_DIR)/route_drc.rpt; false)
-	python3 eco/splice_nets.py $(FINAL_DIR)/ldim.def $(ECO_LAYOUT_DIR)/routed.def $(ECO_LAYOUT_DIR)/touched_nets.txt \
+	python3 eco/splice_nets.py $(MEND_FINAL_DIR)/ldim.def $(ECO_LAYOUT_DIR)/routed.def $(ECO_LAYOUT_DIR)/touched_nets.txt \
 	    $(ECO_LAYOUT_DIR)/ldim.def
 	touch $@
 
@@ -152,11 +153,13 @@ eco-cones: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
 	    $(foreach lane,0 1 2 3 4 5,'g_lane\[$(lane)\]\.u_lane\.partial_') | tee $(ECO_DIR)/cones.txt
 
 # the change's final netlist against the patched RTL's, every register and macro input by simulation, the
-# spare flip-flops matched to the registers that they stand for; the sign-off's equivalence check is the proof
+# spare flip-flops of the mend and the change matched to the registers that they stand for; the sign-off's
+# equivalence check is the proof
 .PHONY: eco-compare
 eco-compare: $(ECO_FINISH_STAMP) $(ECO_SYNTH_STAMP)
+	cat $(MEND_LAYOUT_DIR)/registers.txt $(ECO_LAYOUT_DIR)/registers.txt > $(ECO_DIR)/registers.txt
 	python3 eco/netlist_compare.py $(SLOW_CELL_LIB) $(ECO_SYNTH_DIR)/ldim.v $(ECO_RESULTS)/6_final.v \
-	    $(ECO_LAYOUT_DIR)/registers.txt | tee $(ECO_DIR)/compare.txt
+	    $(ECO_DIR)/registers.txt | tee $(ECO_DIR)/compare.txt
 	tail -1 $(ECO_DIR)/compare.txt | grep -q "^0 added, 0 removed, 0 differ"
 
 # hand-off views of revision 0x02, built and read back as the base's are, in folders of their own

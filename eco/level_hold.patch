@@ -74,7 +74,7 @@
    input  logic        link_reset_n,
  
    output logic        level_start,
-@@ -106,12 +107,13 @@
+@@ -108,12 +109,13 @@
              state <= DECIDE;
            end
          end
@@ -147,7 +147,7 @@
    endfunction
  
    // arithmetic
-@@ -292,6 +302,7 @@
+@@ -293,6 +303,7 @@
      bit enable_taken;
      int level_runs;
      int first_runs;
@@ -155,7 +155,7 @@
      int grids_built;
  
      // grid and pixel path
-@@ -300,6 +311,10 @@
+@@ -301,6 +312,10 @@
      bit ambiguous;
      settings_t taken;
      int edges_ambiguous;
@@ -166,7 +166,7 @@
      int sequence_delay;
      bit sequence_good;
      real sequence_time;
-@@ -309,7 +324,9 @@
+@@ -310,7 +325,9 @@
        events = 0;
        level_runs = 0;
        first_runs = 0;
@@ -176,7 +176,7 @@
        link_held = 0;
        context_main = new();
        context_other = new();
-@@ -326,6 +343,7 @@
+@@ -327,6 +344,7 @@
      function settings_t settings_now();
        settings_t s;
        s.enable = registers[REG_CTRL][0];
@@ -184,7 +184,7 @@
        s.blend = registers[REG_BLEND][7:0];
        s.spatial_center = registers[REG_SPATIAL][7:0];
        s.spatial_edge = registers[REG_SPATIAL][15:8];
-@@ -445,6 +463,7 @@
+@@ -447,6 +465,7 @@
          end
        end
  
@@ -192,7 +192,7 @@
        if (de && !previous_de) begin
          column = 0;
          line_y = line_count;
-@@ -505,13 +524,31 @@
+@@ -507,13 +526,31 @@
        settings_t latest;
        certain = settings_at(sequence_time - CAPTURE_CYCLES * CFG_PERIOD_NS);
        latest = settings_at(sequence_time);
@@ -226,7 +226,7 @@
      function void blanking_sequence(bit good, settings_t s, settings_t other);
        enable_taken = s.enable;
        if (good) good_frames = (good_frames + 1) & 16'hFFFF;
-@@ -525,7 +562,9 @@
+@@ -528,7 +565,9 @@
          return;
        end
  
@@ -266,7 +266,7 @@
        if (led_valid && led_ready) begin
          string problem;
          problem = model.receive(led_zone, led_level);
-@@ -889,6 +891,26 @@
+@@ -894,6 +896,26 @@
      else $display("[%0t] cfg_ack %0.1f ns before the leading edge", $realtime, edge_at - ack_at);
    endtask
  
@@ -293,7 +293,7 @@
    // end of run
    task automatic finish_run();
      video_idle(LATENCY + 8);
-@@ -902,8 +924,8 @@
+@@ -907,8 +929,8 @@
        fail($sformatf("output frames %0d, input frames %0d", output_frames, input_frames));
      $display("output: %0d frames, %0d lines, %0d pixels, %0d compensated", output_frames, output_lines,
               output_pixels, compensated_pixels);
@@ -304,7 +304,7 @@
      if (loose_pixels > 0) $display("%0d pixels not compared in the frame of a table write", loose_pixels);
      $display("gains: %0d above 1, %0d below 1, %0d at gain_max, %0d clipped", model.context_main.gains_above,
               model.context_main.gains_below, model.context_main.gains_limited, model.context_main.pixels_clipped);
-@@ -1004,6 +1026,12 @@
+@@ -1047,6 +1069,12 @@
      check_state();
      if (model.taken.gain_max != early_gain) fail("model: the write 30 cycles before the edge was not taken");
  
@@ -317,7 +317,7 @@
      // one write a cycle after the edge that ends frame 1
      wait_video(1, 1079);
      write_at_edge(REG_GAIN_MAX, 32'h1C00, 1'b1);
-@@ -1011,6 +1039,9 @@
+@@ -1054,6 +1082,9 @@
      check_state();
      if (model.taken.gain_max != early_gain) fail("model: the write after the edge was taken");
  
@@ -327,7 +327,7 @@
      wait_video(3, 10);
      check_state();
      if (model.skips != 1) fail($sformatf("model: %0d skipped sets, expected 1", model.skips));
-@@ -1031,15 +1062,25 @@
+@@ -1074,15 +1105,25 @@
      $display("FIGURE latency_cycles %0d", latency_measured);
    endtask
  
@@ -355,7 +355,7 @@
      power_on();
  
      // strong spatial weights and a small shift saturate the filter and the engine, the split curve
-@@ -1047,7 +1088,7 @@
+@@ -1090,7 +1131,7 @@
      load_tables(CURVE_SPLIT);
      configure(.spatial(32'h0030_60C0), .temporal(32'h100), .spread(32'd10), .gain_max(32'hFFFF),
                .clip(32'h00FF_0040));
@@ -364,11 +364,10 @@
      wait_video(0, 1000);
      ready_mode = READY_LOW;
  
-@@ -1102,17 +1143,85 @@
+@@ -1145,18 +1186,86 @@
      expect_link_idle("after the error frames");
      if (model.sets.size() != 1) fail($sformatf("%0d level sets, expected 1", model.sets.size()));
      if (words_received != ZONES) fail($sformatf("%0d words received, expected %0d", words_received, ZONES));
--  endtask
 +    good_frames = model.good_frames;
 +
 +    // The link reset sends the held set again. The driver takes 300 words and stalls, so the set is
@@ -399,11 +398,7 @@
 +    check_state();
 +    if (model.levels_valid || model.context_main.grid_valid) fail("model: levels or grid still valid after enable was cleared");
 +    if (model.sets.size() != 1 || words_received != ZONES + 300) fail("a level set after enable was cleared");
- 
--  // each domain's reset alone in mid-traffic. The link reset comes with the FIFO full, the register reset
--  // with a request held across the release, and the pixel reset with the video running through it and
--  // the link stalled on an offered word. Then a table write while the grid is computed, a link reset
--  // released in the clock in which the level unit starts, and a late frame of 1,081 lines.
++
 +    // the set that was on the link when enable cleared goes out whole, and nothing after it
 +    ready_mode = READY_HIGH;
 +    wait_video(6, 30);
@@ -437,14 +432,20 @@
 +    check_state();
 +    check_status(0);
 +    if (!model.context_main.grid_valid) fail("model: no compensation from the first set since enable was set again");
-+  endtask
-+
+   endtask
+ 
+-  // each domain's reset alone in mid-traffic. The link reset comes with the FIFO full, the register reset
+-  // with a request held across the release, and the pixel reset with the video running through it and
+-  // the link stalled on an offered word. Then a table write while the grid is computed, a link reset
+-  // released in the clock in which the level unit starts, two link resets across the next level runs,
+-  // and a late frame of 1,081 lines.
 +  // each domain's reset alone in mid-traffic, all with hold set. The link reset comes with the FIFO full,
 +  // the register reset with a request held across the release, and the pixel reset with the video running
 +  // through it and the link stalled on an offered word. Then a table write while the grid is computed, two
 +  // held frames, a link reset that drops an offered word of the held set and sends the set again, hold
-+  // cleared, and a link reset released in the clock in which the level unit starts. Last, CTRL cleared
-+  // inside the capture window of a good frame's edge while the set is held.
++  // cleared, a link reset released in the clock in which the level unit starts, and two link resets across
++  // the next level runs. Last, CTRL cleared inside the capture window of a good frame's edge while the set
++  // is held.
    task automatic run_resets();
      bit [31:0] value;
      realtime acked;
@@ -455,17 +456,17 @@
      address_list_t addresses;
      ready_mode = READY_UNTIL;
      ready_after = 100;
-@@ -1121,12 +1230,15 @@
-     video_frame(1, 160);
-     video_frame(2);
+@@ -1167,12 +1276,15 @@
      video_frame(3);
--    video_frame(4, 1081);
--    video_frame(5, 40);
-+    video_frame(4);
-+    video_frame(5);
-+    video_frame(6, 40);
+     video_frame(4);
+     video_frame(5);
+-    video_frame(6, 1081);
+-    video_frame(7, 40);
++    video_frame(6);
 +    video_frame(7);
 +    video_frame(8, 40);
++    video_frame(9);
++    video_frame(10, 40);
      power_on();
      load_tables();
      configure(.blend(32'h60), .spread(32'd11));
@@ -474,7 +475,7 @@
  
      // driver link, stalled again after 300 words of the resent set
      wait_video(1, 20);
-@@ -1164,23 +1276,27 @@
+@@ -1210,23 +1322,27 @@
      for (int a = 0; a < 1792; a += 61) check_register(CURVE_BASE + 12'(a));
      check_status(0);
  
@@ -507,7 +508,7 @@
      wait_video(1, 120);
      check_state();
      check_status(0);
-@@ -1202,28 +1318,83 @@
+@@ -1248,33 +1364,88 @@
      wait_video(3, 1000);
      expect_link_idle("before the link reset");
  
@@ -546,8 +547,8 @@
 +    enable(1, 0);
 +    check_register(REG_CTRL);
 +
-     // link held across the leading edge and released as the level unit starts, so the set it held
-     // is superseded by the new one
+     // link held across the leading edge and released as the level unit starts. The set it holds had
+     // been received whole, so the new set replaces it without a skip.
 -    wait_video(3, 1070);
 +    wait_video(5, 1070);
      link_hold();
@@ -558,52 +559,60 @@
      check_state();
      check_status(0);
      expect_link_idle("after the release at the level start");
-     if (model.skips != 1) fail($sformatf("model: %0d skipped sets, expected 1", model.skips));
+     if (model.skips != 0) fail($sformatf("model: %0d skipped sets, expected 0", model.skips));
      if (model.level_runs != 1) fail($sformatf("model: %0d filtered level runs, expected 1", model.level_runs));
 -    if (words_received != 400 + 2 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 2 * ZONES));
--    good_frames = model.good_frames;
 +    if (words_received != 400 + 3 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 3 * ZONES));
  
--    // late at its 1,081st line, then a leading edge and no missing error
--    wait_video(5, 20);
--    check_status(4'b0010);
--    clear_status(4'b0010);
-+    // hold set again and taken at the early edge that ends frame 6
+     // link resets from before the edge to after the level run, and to inside it
+-    link_reset_across_level_run(4, -993, 6362);
+-    link_reset_across_level_run(5, -1470, 3412);
+-    if (words_received != 400 + 4 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 4 * ZONES));
+-    good_frames = model.good_frames;
++    link_reset_across_level_run(6, -993, 6362);
++    link_reset_across_level_run(7, -1470, 3412);
++    if (words_received != 400 + 5 * ZONES) fail($sformatf("%0d words received, expected %0d", words_received, 400 + 5 * ZONES));
++
++    // hold set again and taken at the early edge that ends frame 8
 +    enable(1, 1);
-+    wait_video(7, 20);
++    wait_video(9, 20);
 +    check_status(4'b0001);
 +    clear_status(4'b0001);
-     check_state();
--    if (model.good_frames != good_frames || model.level_runs != 1 || model.sets.size() != 3)
--      fail("model: a level update after the late frame");
--    if (!model.context_main.grid_valid) fail("model: no compensation after the late frame");
-+
-+    // CTRL cleared 4 cycles before the edge that ends the good frame 7, inside the span of about 2 to 7
++    check_state();
+ 
+-    // late at its 1,081st line, then a leading edge and no missing error
+-    wait_video(7, 20);
+-    check_status(4'b0010);
+-    clear_status(4'b0010);
++    // CTRL cleared 4 cycles before the edge that ends the good frame 9, inside the span of about 2 to 7
 +    // cycles in which the phase of the configuration handshake decides whether that edge takes a write.
 +    // The edge takes both fields or neither, so the set is held or the levels are cleared, and no set is
 +    // sent either way.
-+    wait_video(7, 1079);
++    wait_video(9, 1079);
 +    offers = link_offers;
 +    good_frames = model.good_frames;
 +    write_before_edge(REG_CTRL, 32'h0, 4);
-+    wait_video(8, -1);
++    wait_video(10, -1);
 +    wait_pix(3000);
 +    reg_read(REG_STATE, value);
 +    if (!model.capture_open) fail("model: the CTRL write was not inside the capture window");
 +    else model.settle_capture(value[0] == 1'b0);
-+    $display("[%0t] the edge that ends frame 7 took CTRL %s", $realtime, value[0] ? "set, held" : "cleared");
-+    check_state();
++    $display("[%0t] the edge that ends frame 9 took CTRL %s", $realtime, value[0] ? "set, held" : "cleared");
+     check_state();
+-    if (model.good_frames != good_frames || model.level_runs != 3 || model.sets.size() != 5)
+-      fail("model: a level update after the late frame");
+-    if (!model.context_main.grid_valid) fail("model: no compensation after the late frame");
 +    check_status(0);
-+    wait_video(8, 30);
++    wait_video(10, 30);
 +    check_state();
 +    if (link_offers != offers)
 +      fail($sformatf("%0d link cycles with a word offered after CTRL was cleared at the edge", link_offers - offers));
-+    if (model.good_frames != good_frames + 1) fail("model: frame 7 was not counted as good");
-+    if (model.sets.size() != 3) fail($sformatf("model: %0d level sets after CTRL was cleared at the edge, expected 3", model.sets.size()));
++    if (model.good_frames != good_frames + 1) fail("model: frame 9 was not counted as good");
++    if (model.sets.size() != 5) fail($sformatf("model: %0d level sets after CTRL was cleared at the edge, expected 5", model.sets.size()));
    endtask
  
    // every register and table word, back-to-back transfers, write-one-to-clear
-@@ -1231,6 +1402,7 @@
+@@ -1282,6 +1453,7 @@
      int table_errors;
      address_list_t addresses;
      bit [31:0] patterns[$];
@@ -611,7 +620,7 @@
      bit [31:0] table_data[1792];
      bit [31:0] value;
      addresses = register_span(REG_ID, 12'h00F);
-@@ -1246,6 +1418,13 @@
+@@ -1297,6 +1469,13 @@
      end
      reg_write(REG_CTRL, 0);
  
@@ -625,7 +634,7 @@
      // every table word, written and read back with the request held high
      for (int i = 0; i < 1792; i++) begin
        table_data[i] = $urandom;
-@@ -1342,11 +1521,13 @@
+@@ -1393,14 +1572,18 @@
      finish_run();
    end
  
@@ -633,6 +642,8 @@
 +  // watchdog, about 1.3 times the run's end at 75 MHz, and 2 ms for register_port, which ends near 0.8 ms.
 +  // resets and frame_errors were given 120 ms instead of 80 ms when each gained a good frame for the hold
 +  // cases and came to end near 92 and 89 ms.
++  // resets was given 160 ms when the two link resets across level runs added two good frames, which
++  // brought its end near 122 ms.
    initial begin
      string name;
      realtime limit;
@@ -640,4 +651,8 @@
 +    limit = 120ms;
      if ($value$plusargs("test=%s", name)) begin
        if (name == "workload") limit = 60ms;
+-      if (name == "resets") limit = 120ms;
++      if (name == "resets") limit = 160ms;
        if (name == "register_port") limit = 2ms;
+     end
+     #(limit);

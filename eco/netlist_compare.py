@@ -192,6 +192,9 @@ class Simulator:
 
     def evaluate(self, kind, pin, pins, function=None, extra=None):
         function = function or self.liberty[kind]["outputs"][pin]
+        # a tie cell's high output is 1 in every pattern, not in the first alone
+        if function.strip() == "1":
+            return MASK
         if function not in self.compiled:
             self.compiled[function] = expression(function)
         names = set(re.findall(r"[A-Za-z_]\w*", function))

@@ -18,6 +18,9 @@ step() {
     fi
 }
 
+# the patched copies of revisions 0x01 and 0x02, made once before the steps that read them
+step sources make --no-print-directory mend-source eco-source
+
 # the sign-off groups that need only the sources run beside the layout steps, which use 4 threads
 step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mutants --out build/signoff-function &
 (
@@ -28,17 +31,18 @@ step function signoff run signoff/ldim.toml --only lock,design,bench,coverage,mu
 ) &
 (
     step function-90 signoff run signoff/ldim.toml -D grade=90 --only design,bench --out build/signoff-function-90
-    step eco-function sh -c "make --no-print-directory eco-source && signoff run signoff/eco/ldim.toml --only lock,design,bench --out build/signoff-eco-function"
+    step eco-function signoff run signoff/eco/ldim.toml --only lock,design,bench --out build/signoff-eco-function
     step eco-bench-cases make --no-print-directory eco-bench-cases
     step reset-sim make --no-print-directory reset-sim
     step reset-sim-case make --no-print-directory reset-sim-case
     step sram-model make --no-print-directory sram-model
     step sram-model-case make --no-print-directory sram-model-case
     step bench-meetings-case make --no-print-directory bench-meetings-case
+    step bench-resend-case make --no-print-directory bench-resend-case
 ) &
 wait
 
-for name in function function-90 eco-function eco-bench-cases flow scan-check scan-sim scan-sim-case reset-sim reset-sim-case sram-model sram-model-case bench-meetings-case; do
+for name in sources function function-90 eco-function eco-bench-cases flow scan-check scan-sim scan-sim-case reset-sim reset-sim-case sram-model sram-model-case bench-meetings-case bench-resend-case; do
     result=$(cat "build/ci/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
     echo "$result"
     if [[ $result == PASS* ]]; then

@@ -1,5 +1,5 @@
 name = "ldim"
-design = "design.json"
+design = "eco/design_mended.json"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 name = "ldim-90"
-design = "design_90.json"
+design = "eco/design_mended_90.json"
 
 # shift mode runs on scan_clk alone, whose period the grade keeps
 [[mode]]

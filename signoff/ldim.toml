@@ -1,7 +1,8 @@
 include = ["signoff/ldim.limits.toml", "signoff/ldim.power.toml", "signoff/ldim.grade$grade.toml"]
-patience = 4
+patience = 8
 
-# the released 75 MHz block by default; -D grade=90 signs the same layout off as the 90 MHz grade
+# revision 0x01 as handed off, the skip count mend made in metal alone on the released base, at 75 MHz by
+# default; -D grade=90 signs the same layout off as the 90 MHz grade
 [vars]
 grade = "75"
 
@@ -12,9 +13,38 @@ figure = "cell_area_um2"
 max = 353100
 
 [files]
-synth = "build/synth/ldim.v"
-def = "build/flow/final/ldim.def"
-gds = "build/flow/final/ldim.gds"
+synth = "build/mend/synth/ldim.v"
+def = "build/mend/final/ldim.def"
+gds = "build/mend/final/ldim.gds"
+
+# the released base's final DEF. Any of met1 to met4 may be rewired, so no metal layer is held.
+[frozen]
+start = "build/flow/final/ldim.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_g23_dfr0"]
+reason = "the spare flip-flop that holds set_unstarted becomes a sink of the pix_clk tree, its clock pin moved from the tie to set_pending's leaf net"
+
+# the mend's own goals: every cell of the base kept as it was, and only the nets that the mend names
+# rerouted, with both tie nets of the spare group that it uses
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9
 
 # the layout's run-time copies, with the supply windows opened in met4 and antenna gate areas on the inputs
 [[macro]]

@@ -1,8 +1,8 @@
 include = ["signoff/ldim.limits.toml", "signoff/ldim.power.toml", "signoff/eco/ldim.grade$grade.toml"]
 patience = 8
 
-# revision 0x02, the level hold made in metal alone on the released base; -D grade=90 signs the same
-# layout off as the 90 MHz grade
+# revision 0x02, the level hold made in metal alone on the mended base of revision 0x01; -D grade=90 signs
+# the same layout off as the 90 MHz grade
 [vars]
 grade = "75"
 
@@ -11,10 +11,10 @@ synth = "build/eco/synth/ldim.v"
 def = "build/eco/final/ldim.def"
 gds = "build/eco/final/ldim.gds"
 
-# the base's final DEF, as its own sign-off judged it. Any of met1 to met4 may be rewired, so no metal
-# layer is held.
+# the mended base's final DEF, as its own sign-off judged it. Any of met1 to met4 may be rewired, so no
+# metal layer is held.
 [frozen]
-start = "build/flow/final/ldim.def"
+start = "build/mend/final/ldim.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 except = ["spare_g17_dfr0", "spare_g16_dfx0", "spare_g16_dfr0", "spare_g15_dfr0"]
 reason = "the four spare flip-flops that hold the new bit (CTRL, its holding, pending and active copies) become sinks of the clock trees, their clock pins moved from the tie to a leaf net"

@@ -60,7 +60,7 @@ mutant mid_set ldim.sv \
 
 # a link reset while held leaves the held set unsent
 mutant link_reset ldim_sequencer.sv \
-    's/^        set_pending <= levels_valid;$/        set_pending <= levels_valid \&\& !hold;/'
+    's/^      set_pending_next = levels_valid;$/      set_pending_next = levels_valid \&\& !hold;/'
 
 # two runs at a time
 run() {
