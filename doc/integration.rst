@@ -116,6 +116,10 @@ The reset ports' model slack exceeded the layout's by 0.64 to 2.02 ns.
 
 .. end generated model
 
+The views of the mended layout that revision 0x01 is handed off with
+(``make mend-handoff``) gave the same gaps at every grade and corner in
+``make mend-check-handoff`` (``runs/29_skip_count_mend.rst``).
+
 The timing models carry no on-chip variation derate. The block was timed with
 5% on cell and net delays, and 10% on the SRAM macros, and the models give the
 figures above only when the chip applies the same derates to them. In a trial
@@ -1233,11 +1237,69 @@ and may rewire any of met1 to met4. The groups' boxes in the final layout:
 
 .. end generated spares
 
+Skip count mend
+---------------
+
+Revision 0x01 is delivered with the skip count mend, made in metal alone on
+the base layers of release 1.3: the skip counter, FRAMES[31:16], counts only
+a set that no stream has started, so a link reset across a level run no
+longer counts the set that the driver received whole (Cleobury-LDIM plan,
+section "Skip count mend"). The ID, the pins, the outline, the abstract's
+pins and the supply are those of the base, and the timing models have the
+same arcs. ``make mend-handoff`` writes the views from the mended layout into
+``build/mend/handoff``, and ``make mend-check-handoff`` reads them back as
+``make check-handoff`` does.
+
+The mend uses two spare cells of group 23, ``spare_g23_dfr0``, which holds
+``set_unstarted`` on ``pix_clk`` and is on no scan chain, and
+``spare_g23_and0``, and reroutes 9 nets there. 700 spare cells, 77 of them
+flip-flops, remain. A layer-by-layer XOR of the base's GDS and the mended
+one (``make mend-xor``) finds only the interconnect and its vias different,
+within 500 to 724 um in x and 1,043 to 1,109 um in y:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layer
+     - Layer
+     - Area differing (um2)
+   * - 67/44
+     - mcon
+     - 1.0
+   * - 68/20
+     - met1
+     - 40.0
+   * - 68/44
+     - via
+     - 1.8
+   * - 69/20
+     - met2
+     - 47.6
+   * - 69/44
+     - via2
+     - 1.3
+   * - 70/20
+     - met3
+     - 121.1
+   * - 70/44
+     - via3
+     - 0.3
+   * - 71/20
+     - met4
+     - 5.9
+
+The mended final DEF (``build/mend/final/ldim.def``, written byte for byte by
+``make mend-finish``) has the SHA-256
+``98e65332fe10870e27bd02ff4f77dd084a5869f28ef880743ba8f37b16a7257e``, and its
+GDS, written without time stamps,
+``c9d26416e2f86fc460ad1449eb8f205f063667b5cffeb5093a9760199a520564``.
+
 Revision 0x02
 -------------
 
 Release 1.4 delivers revision 0x02 of the block, made in metal alone on the
-base layers of release 1.3. At the ports it differs from revision 0x01 in two
+base layers of release 1.3, on top of the skip count mend. At the ports it
+differs from revision 0x01 in two
 registers only: CTRL bit 1 (``hold``) and the ID, which reads 0x4C44_4D02
 (*Cleobury-LDIM interface*, sections "Register map" and "Level hold"). The
 pins, the outline, the abstract's pins and the supply are those of revision
@@ -1278,11 +1340,12 @@ The four flip-flops are clocked from leaf nets of their domains' trees and are
 on no scan chain, so the tester cannot reach their faults (Cleobury-LDIM
 plan, section "Revision 0x02: level hold"). Group 16's tie cell now also
 ties that pin of the read multiplexer, so the floorplan check counts it as
-used: 686 spare cells, 74 of them flip-flops, remain. In groups 15, 16 and 17 the unused cells stay tied, but
+used: with the mend's two, 684 spare cells, 73 of them flip-flops, remain. In groups 15, 16 and 17 the unused cells stay tied, but
 their tie nets were rerouted by this change.
 
-A layer-by-layer XOR of the two GDS files (``make eco-xor``) finds these
-layers different, all between the contact to met1 and met4, so only the
+A layer-by-layer XOR of the base's GDS and revision 0x02's (``make
+eco-xor``), which holds the mend and the change, finds these layers
+different, all between the contact to met1 and met4, so only the
 interconnect masks and their vias are new:
 
 .. list-table::
@@ -1293,28 +1356,28 @@ interconnect masks and their vias are new:
      - Area differing (um2)
    * - 67/44
      - mcon
-     - 2.7
+     - 3.6
    * - 68/20
      - met1
-     - 276.1
+     - 316.7
    * - 68/44
      - via
-     - 10.8
+     - 12.7
    * - 69/20
      - met2
-     - 262.7
+     - 309.5
    * - 69/44
      - via2
-     - 7.4
+     - 8.7
    * - 70/20
      - met3
-     - 392.6
+     - 517.2
    * - 70/44
      - via3
-     - 1.7
+     - 2.0
    * - 71/20
      - met4
-     - 100.4
+     - 106.3
 
 Every other layer (diffusion, wells, implants, poly, li1, licon, via4, met5
 and the pin and label layers) is equal, and so are all cells and their places.
@@ -1322,17 +1385,18 @@ and the pin and label layers) is equal, and so are all cells and their places.
 A further change in metal starts from revision 0x02's final DEF
 (``build/eco/final/ldim.def``, written byte for byte by ``make eco-finish``;
 its SHA-256 is
-``611bc0e23f4d9849d60489e486606996b551cc27c838e983c821be807e6500c0``, and the
+``814b608fefd693e138d52c597724c8d50b63f792138ad73e0241eaa35ea2df7b``, and the
 GDS's, written without time stamps,
-``fb75df66629b928c7409f4b9ab1747dda7a0aebf00205bda881e0829e01214b1``),
-with a patch that applies on top of ``eco/level_hold.patch`` and a script like
+``32b0818323b64f38f675ad733fc781fdf2a551624185d44cdbeee4977725904c``),
+with a patch that applies on top of ``eco/skip_count.patch`` and
+``eco/level_hold.patch`` and a script like
 ``eco/level_hold.tcl`` that finds its spares and nets by query and leaves the
-15 used spares alone. ``eco/route_touched.tcl`` routes only the nets that the
+17 used spares alone. ``eco/route_touched.tcl`` routes only the nets that the
 script lists, holding every other net, and ``eco/splice_nets.py`` writes them
 into the start DEF. The change needs its own sign-off configuration, a
 ``ldim.toml`` in a folder of its own with the same included limits, a
 ``[frozen]`` table that starts from revision 0x02's DEF, and its own goals.
-Its reference is the doubly patched RTL synthesized following the base's
+Its reference is the RTL with all three patches, synthesized following the base's
 record of choices, which every synthesis of the base writes beside its
 netlist, as ``make eco-synth`` does for revision 0x02. The record must come
 from the same version of the synthesis tool.

@@ -1341,14 +1341,53 @@ applies to a copy, and its own sign-off configuration has the same limits, a
 ``[frozen]`` table that names the base DEF as start and keeps ``base_layers``,
 ``pins`` and ``outline``, with no metal layer held, and its own targets.
 
+Skip count mend
+---------------
+
+Revision 0x01 is handed off with one mend, made in metal alone on the
+released base: the skip counter (FRAMES[31:16]) counts only a pending set that
+no stream has started (section "Level banks and streaming"). Before the mend
+it counted on ``set_pending``, which a link reset sets again for the newest
+set so that it is sent again, so a link reset across a level run counted the
+set that the driver had received whole. The ID stays 0x4C44_4D01, and nothing
+else changes at any port.
+
+The mended sequencer keeps a second flag, ``set_unstarted``. It is set at the
+end of a level run, and otherwise takes ``set_pending``'s next state ANDed
+with itself, so a link reset, which makes the newest set pending again,
+leaves it clear for a set that a stream had started. The counter counts at
+the end of a level run when ``set_unstarted`` is set. Since ``set_unstarted``
+implies ``set_pending``, the counter still counts every set that a newer one
+replaces before it starts, with or without a link reset in between.
+
+``eco/skip_count.patch`` carries the change to the sequencer, the model and
+the testbench, and make applies it to a copy under ``build/mend/``.
+``eco/skip_count.tcl`` makes it on the base's final DEF with two spares of the
+group nearest ``set_pending`` (group 23, 77 um away). The group's ``sdfrtp_1``
+holds ``set_unstarted``: its scan multiplexer takes the group's high tie when
+the level run ends (the net that already feeds the counter's first gate) and
+otherwise the ``and2_2``, which ANDs ``set_pending``'s next state with the
+flip-flop's output. Its clock is ``set_pending``'s leaf net and its reset the
+buffer of ``set_pending``'s reset tree nearest to it. The counter's first gate
+takes the flip-flop's output in place of ``set_pending``. Nine nets are routed
+again, on met1 to met4, with every other net held (section "Making the
+change" below gives the method). The flip-flop is on no scan chain.
+
+The ``ldim`` configurations sign off the mended layout. Their ``[frozen]``
+table starts from the base's final DEF and keeps the same items as revision
+0x02's (below), with the spare flip-flop excepted from the clock trees, and
+their goals hold every cell of the base and at most the nine nets that the
+mend names. The reference netlist is the patched RTL synthesized following
+the base's record of choices, in which all 112 operators follow the record.
+
 Revision 0x02: level hold
 -------------------------
 
 Release 1.4 is revision 0x02 of the block. It adds one function, the level
 hold, and is made in metal alone on the base layers of release 1.3, with the
-spare cells of the fabric. The base, revision 0x01, stays as released.
-``rtl/``, ``tb/`` and the base's scripts are not edited, make still builds the
-base's final DEF byte for byte, and its two sign-offs still pass. The register
+spare cells of the fabric, on top of the skip count mend. ``rtl/``, ``tb/``
+and the base's scripts are not edited, and make still builds the base's final
+DEF byte for byte. The register
 bit and what it does at the ports are specified in *Cleobury-LDIM interface*,
 sections "Register map" and "Level hold". Nothing else changes at any port, in
 either grade.
@@ -1481,9 +1520,10 @@ Making the change
 
 ``eco/level_hold.patch`` changes the configuration record, the register
 file, the configuration crossing, the sequencer and the top level in
-``rtl/``, and the model and the testbench in ``tb/``. Make applies it to a
-copy of ``rtl/`` and ``tb/`` under ``build/eco/``, so that neither folder is
-edited. The patched copy is synthesized with the base's synthesis script and
+``rtl/``, and the model and the testbench in ``tb/``. Make applies it, after
+``eco/skip_count.patch``, to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/``, so that neither folder is edited. The change's layout starts
+from the mended final DEF, ``build/mend/final/ldim.def``. The patched copy is synthesized with the base's synthesis script and
 settings, and that netlist is the reference of the change, to which the
 final netlist is proved equal.
 
@@ -1615,7 +1655,7 @@ of the qualified crossings.
    * - Key
      - Value
    * - ``start``
-     - the base's final DEF, ``build/flow/final/ldim.def``
+     - the mended final DEF, ``build/mend/final/ldim.def``
    * - ``keep``
      - ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and
        ``clock_tree``
@@ -1639,8 +1679,8 @@ of the qualified crossings.
      - at most 34.6 mW at 75 MHz and 40.9 mW at 90 MHz, as in release 1.2
 
 No cell is added, removed or resized, so the cell area is the base's. Both
-grades of the change must pass, and the base's two sign-offs must pass at the
-same commit. The change's clock report and a layer-by-layer comparison of its
+grades of the change must pass, and the two sign-offs of the mended revision
+0x01 must pass at the same commit. The change's clock report and a layer-by-layer comparison of its
 GDS with the base's are made beside the sign-off (*Cleobury-LDIM
 verification*, section "Revision 0x02"). Only the interconnect and its vias
 may differ, and the integration notes list the masks that do.
@@ -1655,7 +1695,8 @@ reset with ``scan_mode``, which the scan shift simulation called for. A later
 RTL change needs a reason from a report, a review or a failing test. From
 release 1.3 on, the RTL stays as released with the spare-cell base, and a
 functional change is a patch in ``eco/`` on a copy (section "Spare cells").
-Revision 0x02 is such a patch (section "Revision 0x02: level hold").
+The skip count mend and revision 0x02 are such patches (sections "Skip count
+mend" and "Revision 0x02: level hold").
 
 Verification figures
 --------------------

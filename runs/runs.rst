@@ -298,3 +298,12 @@ this file give the cause and fix of each.
      - 0
      - 351,704
      - ``28_release_1_4_1``
+   * - skip count mend (a172e1c): revision 0x01 mended in metal on the released base (2 spares of group 23, 9 nets), revision 0x02 made on it; whole sign-off of all four configurations with ``--record``, own checks, hand-off views, CI
+     - GDS, base DEF equal byte for byte; SIGNOFF PASS ldim and ldim-90 (30 passed); SIGNOFF OPEN ldim-eco and ldim-eco-90 (29 passed, ``equiv`` open on 6 points); CI 15 passed in 9 min 29 s under load
+     - +2.452 (75 MHz), +0.230 (90 MHz)
+     - 0
+     - +0.117
+     - 
+     - 0
+     - 351,704
+     - ``29_skip_count_mend``
