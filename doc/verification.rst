@@ -361,7 +361,7 @@ the figures below. No code is excluded from coverage.
 The run of 006e27b, before the directed tests of "Where requests meet", gave
 the same coverage and caught 27 of 30 and 16 of 20. The link release at the
 level start catches ``level_start`` dropped from the start of a stream
-(``ldim_sequencer.sv`` line 79), the pixel reset with a word offered on the
+(line 81 of the mended ``ldim_sequencer.sv``), the pixel reset with a word offered on the
 stalled link catches ``synced`` of ``u_pix_reset_in_led`` stuck at 1, and the
 exact acknowledge of the request held across the ``cfg_rst_n`` release catches
 ``stage`` of ``u_cfg_reset_sync`` stuck at 1 (both ``ldim_reset_sync.sv`` line
@@ -394,7 +394,8 @@ The branches not reached are these.
      - none can, because ``credit`` counts the queued and the fetched words
        and stays at two or less
 
-The mutants that survive in the run of 1932f58 are these.
+The mutants that survive in the run of ``runs/29_skip_count_mend.rst`` (a172e1c), on
+the mended RTL, are these.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +407,7 @@ The mutants that survive in the run of 1932f58 are these.
      - every grid row takes exactly 5,428 clocks, whose bit 3 is 0, and
        ROW_CYCLES holds the longest row
    * - ``~pix_reset_n`` inverted in the enable of the engine's clock gate
-       (``ldim.sv`` line 348)
+       (``ldim.sv`` line 349)
      - the engine then runs on every clock after reset and stops during it,
        and every register that it uses in a row is written in that row before
        it is read, so only the power changes
@@ -416,8 +417,12 @@ The mutants that survive in the run of 1932f58 are these.
        of each handshake, while the pixel side may take it. In simulation the
        copy changes at one edge and is taken whole, so the latency of a write
        only shortens within what the specification allows
-   * - bit 7 of the skip counter stuck at 0 (``ldim_sequencer.sv`` line 219)
-     - 128 skipped sets take 130 measured frames, 144 M cycles
+   * - ``start && !busy`` stuck at 0 in the logic of the level unit's
+       ``write_addr`` (``ldim_level_unit.sv`` line 449)
+     - ``write_addr`` loads only when ``scaled_ready`` is high, and that is
+       low whenever the unit starts idle, because ``busy`` clears only after
+       the last level has been written. The mutant changes no output in any
+       reachable state
 
 Netlist simulations
 -------------------
