@@ -147,7 +147,21 @@ revisions passed at every corner in both modes: skew 0.374 (pix), 0.514
 0x02. The hand-off views of both were written and read back, every port
 slack of each model within 20 ps of the layout's.
 
-The run took 94 minutes. A clean clone of a172e1c ran ``.ci/run`` beside it
+A clean clone of fe0d141, with an empty build folder, then ran ``make
+signoff`` (the four sign-offs side by side at 4 threads each) in 85 minutes.
+It rebuilt the base's final DEF, the mended DEF and GDS and revision 0x02's
+DEF and GDS byte for byte (the SHA-256 of ``doc/integration.rst``), every own
+check and hand-off read-back passed, and ``record`` passed against the rows
+of that commit::
+
+   SIGNOFF PASS ldim: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS ldim-90: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN ldim-eco (not signed off): 29 passed; open: equiv; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN ldim-eco-90 (not signed off): 29 passed; open: equiv; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone that stands alone.
+
+The record run took 94 minutes. A clean clone of a172e1c ran ``.ci/run`` beside it
 and ended with ``15 passed, 0 failed`` in 9 minutes 29 seconds.
 
 Not run or open
@@ -161,4 +175,4 @@ Not run or open
   level run to end. A link reset inside a level run that is held until the
   next set completes would be judged a resend by the model and counted by the
   RTL; no run makes one.
-- No clean-checkout ``--release`` run was made of the mended layouts.
+- No ``--release`` run was made of the mended layouts.
